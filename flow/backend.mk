@@ -1,6 +1,10 @@
 # Clock tree, routing and finishing stages of every level, each a fresh
 # openroad session on the previous stage's database
 
+# A level's own stage scripts are prerequisites of that level only
+.SECONDEXPANSION:
+level_script = $$(wildcard flow/$$*/$(1).tcl)
+
 BACKEND_STAGE = flow/scripts/open.tcl flow/scripts/open_corners.tcl constraints/hre_common.sdc constraints/%_func.sdc
 
 .PHONY: flow-final $(foreach level,$(FLOW_LEVELS),flow-final-$(level))
@@ -8,15 +12,15 @@ flow-final: $(foreach level,$(FLOW_LEVELS),flow-final-$(level))
 $(foreach level,$(FLOW_LEVELS),$(eval flow-final-$(level): $(FLOW_BUILD)/$(level)/final.gds))
 
 # Clock tree and repair against it
-$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(BACKEND_STAGE) flow/scripts/cts.tcl $(wildcard flow/*/cts.tcl)
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(BACKEND_STAGE) flow/scripts/cts.tcl $(call level_script,cts)
 	$(call flow_stage,$*,cts)
 
 # Global routing, where overflow and timing are judged before detailed routing
-$(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/cts.odb $(BACKEND_STAGE) flow/scripts/route.tcl
+$(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/cts.odb $(BACKEND_STAGE) flow/scripts/route.tcl $(call level_script,route)
 	export ROUTE_STEP=global; $(call flow_stage,$*,route,route_global)
 
 # Detailed routing and antenna repair
-$(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/scripts/route.tcl
+$(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/scripts/route.tcl $(call level_script,route)
 	export ROUTE_STEP=detail; $(call flow_stage,$*,route,route_detail)
 
 # Fill, final database, DEF, netlist and GDS
@@ -36,6 +40,7 @@ SIGNOFF_CORNERS := SS TT FF
 .PHONY: signoff signoff-levels checks checks-clock checks-slvt checks-scan checks-cases handoff
 signoff: flow-final
 	status=0; \
+	$(MAKE) --no-print-directory power-sources || status=1; \
 	$(MAKE) --no-print-directory signoff-levels || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
@@ -102,6 +107,15 @@ checks-cases:
 	  --chains tests/cases/checks/scan_broken/scan_chains.txt --work $(CHECKS_OUT)/scan_case
 	! CLOCK_CORNER=SS CLOCK_TOP=clock_case CLOCK_NETLISTS=tests/cases/checks/clock_skewed/netlist.v \
 	  CLOCK_SPEFS= CLOCK_REPORT=$(CHECKS_OUT)/clock_case.txt sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl
+
+# The top's power sources for sign-off, from its grid. The committed file
+# must match what the grid gives.
+.PHONY: power-sources
+power-sources: $(FLOW_BUILD)/hre_top/pdn.odb scripts/power/bump_sources.tcl
+	mkdir -p $(CHECKS_OUT)
+	SOURCES_DB=$< SOURCES_OUT=$(CHECKS_OUT)/hre_top.power.toml \
+	  openroad -no_init -no_splash -exit scripts/power/bump_sources.tcl
+	diff -u signoff/hre_top.power.toml $(CHECKS_OUT)/hre_top.power.toml
 
 # Hand-off views of every level: GDS, abstract LEF, Liberty at each corner,
 # the final netlist and parasitics that sign-off wrote, and the constraints

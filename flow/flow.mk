@@ -20,13 +20,16 @@ flow_results = $(call flow_work,$(1))/orfs/results/asap7/$(1)/base
 flow_reports = $(call flow_work,$(1))/orfs/reports/asap7/$(1)/base
 
 # Every own stage runs in a fresh openroad with the level's resolved ORFS
-# variables (vars.tcl) and writes one database.
-flow_stage = cd $(CURDIR) && \
+# variables (vars.tcl) and writes one database. OpenROAD reads its main
+# script as it goes, so the stage runs a copy, and an edit to the script
+# can't break a run in progress.
+flow_stage = cd $(CURDIR) && mkdir -p $(call flow_work,$(1))/logs && \
+	cp flow/scripts/$(2).tcl $(call flow_work,$(1))/logs/$(or $(3),$(2)).tcl && \
 	FLOW_LEVEL=$(1) FLOW_WORK=$(call flow_work,$(1)) FLOW_DIR=$(abspath flow) \
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARS=$(call flow_work,$(1))/orfs/objects/asap7/$(1)/base/vars.tcl \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
-	-log $(call flow_work,$(1))/logs/$(or $(3),$(2)).log flow/scripts/$(2).tcl
+	-log $(call flow_work,$(1))/logs/$(or $(3),$(2)).log $(call flow_work,$(1))/logs/$(or $(3),$(2)).tcl
 
 FLOW_RTL = $(wildcard rtl/*.v rtl/*.vh)
 FLOW_SYNTH = flow/common.mk design.json $(wildcard designs/*.json)

@@ -11,7 +11,7 @@ synth = "$build/hre_redirect/synth.v"
 odb = "$build/hre_redirect/final.odb"
 gds = "$build/hre_redirect/final.gds"
 
-# Port budgets, as derived in doc/specification.rst (Partition port budgets)
+# Port budgets, as the specification derives them (Partition port budgets)
 [[timing.port]]
 name = ["slc*", "egr*", "cfg_*", "core_rst_n", "scan_in*", "scan_out*"]
 modes = ["func"]

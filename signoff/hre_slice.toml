@@ -11,7 +11,7 @@ synth = "$build/hre_slice/synth.v"
 odb = "$build/hre_slice/final.odb"
 gds = "$build/hre_slice/final.gds"
 
-# Port budgets, as derived in doc/specification.rst (Partition port budgets)
+# Port budgets, as the specification derives them (Partition port budgets)
 [[timing.port]]
 name = "tag_*"
 modes = ["func"]
@@ -65,3 +65,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched on the placed database"
+
+# Drop analysis counts each SRAM at 2 mW
+[power]
+macro_mw.fakeram7_256x32 = 2.0
+macro_mw.fakeram7_128x64 = 2.0

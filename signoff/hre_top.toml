@@ -1,5 +1,5 @@
 # Quad top with the four slices and the redirect as hardened blocks
-include = "signoff/hre_top.limits.toml"
+include = ["signoff/hre_top.limits.toml", "signoff/hre_top.power.toml"]
 design = "design.json"
 
 # The flow's build folder, which make signoff passes with -D build=...

@@ -33,7 +33,7 @@ foreach pin [[[$block findBTerm core_clk] getNet] getITerms] {
 proc driver_of {pin_name} {
   set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   set pin [string range $pin_name [expr {[string last / $pin_name] + 1}] end]
-  return [[[[[ord::get_db_block] findInst $inst_name] findITerm $pin] getNet] getFirstOutput] getInst]
+  return [[[[[[ord::get_db_block] findInst $inst_name] findITerm $pin] getNet] getFirstOutput] getInst]
 }
 proc pin_x {pin_name} {
   set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]

@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/scripts/open_corners.tcl
 set step $::env(ROUTE_STEP)
 set reports $work/reports
 set top_layer $::env(MAX_ROUTING_LAYER)
+set ::grt_setup_margin 10
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -32,7 +33,7 @@ if {$step eq "global"} {
 
   # Repair against the routed estimate; moved cells are routed again
   repair_design
-  repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 72
+  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization 72
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 75
   global_route -start_incremental
   detailed_placement
