@@ -37,7 +37,7 @@ SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-levels checks checks-clock checks-slvt checks-scan checks-cases handoff
+.PHONY: signoff signoff-levels checks checks-clock checks-util checks-slvt checks-scan checks-cases handoff
 signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
@@ -55,7 +55,7 @@ signoff-levels:
 
 checks:
 	status=0; \
-	for check in checks-clock checks-slvt checks-scan checks-cases; do \
+	for check in checks-clock checks-util checks-slvt checks-scan checks-cases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -73,6 +73,17 @@ checks-clock:
 	  CLOCK_NETLISTS="$(CLOCK_NETLISTS)" CLOCK_SPEFS="$(CLOCK_SPEFS)" CLOCK_REPORT=$(CHECKS_OUT)/clock_$(corner).txt \
 	  sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl > $(CHECKS_OUT)/clock_$(corner).log 2>&1 || status=1; \
 	  grep '^clock_flat' $(CHECKS_OUT)/clock_$(corner).log || tail -3 $(CHECKS_OUT)/clock_$(corner).log;) \
+	exit $$status
+
+# Utilization of each final database, and the grant logic's density
+checks-util:
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	for level in $(FLOW_LEVELS); do \
+	  UTIL_DB=$(FLOW_BUILD)/$$level/final.odb UTIL_LEVEL=$$level UTIL_REPORT=$(CHECKS_OUT)/utilization_$$level.txt \
+	    openroad -no_init -no_splash -exit scripts/checks/utilization.tcl > $(CHECKS_OUT)/utilization_$$level.log 2>&1 || status=1; \
+	  grep '^utilization' $(CHECKS_OUT)/utilization_$$level.log || tail -3 $(CHECKS_OUT)/utilization_$$level.log; \
+	done; \
 	exit $$status
 
 # SLVT share of each level's own cells
@@ -102,11 +113,19 @@ checks-scan:
 
 # Each own check must fail on its bad input
 checks-cases:
-	! python3 scripts/checks/slvt_share.py case tests/cases/checks/slvt_heavy.v
-	! python3 scripts/checks/scan_shift.py --top scan_case --netlists tests/cases/checks/scan_broken/netlist.v \
-	  --chains tests/cases/checks/scan_broken/scan_chains.txt --work $(CHECKS_OUT)/scan_case
-	! CLOCK_CORNER=SS CLOCK_TOP=clock_case CLOCK_NETLISTS=tests/cases/checks/clock_skewed/netlist.v \
-	  CLOCK_SPEFS= CLOCK_REPORT=$(CHECKS_OUT)/clock_case.txt sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl
+	status=0; \
+	scripts/checks/expect_fail.sh 'slvt_share case: FAIL, [0-9.]*% SLVT' \
+	  python3 scripts/checks/slvt_share.py case tests/cases/checks/slvt_heavy.v || status=1; \
+	scripts/checks/expect_fail.sh 'scan_shift scan_case: FAIL, [0-9]* chains' \
+	  python3 scripts/checks/scan_shift.py --top scan_case --netlists tests/cases/checks/scan_broken/netlist.v \
+	  --chains tests/cases/checks/scan_broken/scan_chains.txt --work $(CHECKS_OUT)/scan_case || status=1; \
+	UTIL_DB=$(FLOW_BUILD)/hre_slice/final.odb UTIL_LEVEL=hre_slice UTIL_REPORT=$(CHECKS_OUT)/utilization_case.txt \
+	  UTIL_CASE=tests/cases/checks/grant_crowded.tcl scripts/checks/expect_fail.sh 'grant region .* FAIL' \
+	  openroad -no_init -no_splash -exit scripts/checks/utilization.tcl || status=1; \
+	CLOCK_CORNER=SS CLOCK_TOP=clock_case CLOCK_NETLISTS=tests/cases/checks/clock_skewed/netlist.v \
+	  CLOCK_SPEFS= CLOCK_REPORT=$(CHECKS_OUT)/clock_case.txt scripts/checks/expect_fail.sh 'clock_flat SS: FAIL, insertion' \
+	  sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl || status=1; \
+	exit $$status
 
 # The top's power sources for sign-off, from its grid. The committed file
 # must match what the grid gives.

@@ -119,6 +119,10 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
   lappend cts_nets [$net getName]
 }
 
+# -clk_nets takes one string of names. Passed as a list, the escaped
+# brackets in the names of generate loops get a second escape.
+set cts_nets [list [join $cts_nets]]
+
 # After the tree: the partition pins balanced to the latest, then the top's
 # registers brought to the partitions' registers, which sit the partitions'
 # own insertion target after their pins
