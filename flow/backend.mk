@@ -37,7 +37,7 @@ SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-levels checks checks-clock checks-util checks-slvt checks-scan checks-cases handoff
+.PHONY: signoff signoff-levels checks checks-clock checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
 signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
@@ -55,7 +55,7 @@ signoff-levels:
 
 checks:
 	status=0; \
-	for check in checks-clock checks-util checks-slvt checks-scan checks-cases; do \
+	for check in checks-clock checks-util checks-slvt checks-scan checks-xprop checks-cases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -111,6 +111,16 @@ checks-scan:
 	  tail -1 $(CHECKS_OUT)/scan_$(level).log;) \
 	exit $$status
 
+# Four-state simulation from reset of every level, on the final netlists
+checks-xprop:
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	$(foreach level,$(FLOW_LEVELS),python3 scripts/checks/xprop_sim.py --top $(level) \
+	  --netlists $(SCAN_NETLISTS_$(level)) --work $(CHECKS_OUT)/xprop_$(level) \
+	  > $(CHECKS_OUT)/xprop_$(level).log 2>&1 || status=1; \
+	  tail -1 $(CHECKS_OUT)/xprop_$(level).log;) \
+	exit $$status
+
 # Each own check must fail on its bad input
 checks-cases:
 	status=0; \
@@ -122,6 +132,11 @@ checks-cases:
 	UTIL_DB=$(FLOW_BUILD)/hre_slice/final.odb UTIL_LEVEL=hre_slice UTIL_REPORT=$(CHECKS_OUT)/utilization_case.txt \
 	  UTIL_CASE=tests/cases/checks/grant_crowded.tcl scripts/checks/expect_fail.sh 'grant region .* FAIL' \
 	  openroad -no_init -no_splash -exit scripts/checks/utilization.tcl || status=1; \
+	scripts/checks/expect_fail.sh 'xprop_sim xprop_case: FAIL, [0-9]* of [0-9]* control outputs unknown' \
+	  python3 scripts/checks/xprop_sim.py --top xprop_case --netlists tests/cases/checks/xprop_case/netlist.v \
+	  --work $(CHECKS_OUT)/xprop_case || status=1; \
+	python3 scripts/checks/xprop_sim.py --top xprop_case --netlists tests/cases/checks/xprop_case/netlist_reset.v \
+	  --work $(CHECKS_OUT)/xprop_case_reset || status=1; \
 	CLOCK_CORNER=SS CLOCK_TOP=clock_case CLOCK_NETLISTS=tests/cases/checks/clock_skewed/netlist.v \
 	  CLOCK_SPEFS= CLOCK_REPORT=$(CHECKS_OUT)/clock_case.txt scripts/checks/expect_fail.sh 'clock_flat SS: FAIL, insertion' \
 	  sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl || status=1; \

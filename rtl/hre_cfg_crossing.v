@@ -6,6 +6,7 @@
 module hre_cfg_crossing (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
+    input  wire        ring_port_rst_n,
     input  wire        core_clk,
     input  wire        core_rst_n,
     input  wire        test_enable,
@@ -38,6 +39,7 @@ module hre_cfg_crossing (
     reg        busy;
     reg        ack;
     wire       req_sync;
+    wire       ring_up;
     wire       capture;
     wire       core_held_clk;
 
@@ -88,7 +90,18 @@ module hre_cfg_crossing (
         .sync_out (req_sync)
     );
 
-    assign issue       = req_sync & ~ack & ~busy;
+    // The ring side's registers are random until its reset has taken effect,
+    // which at power-up can be long after the core reset ends. A request
+    // counts only while the ring reset port is released, as the core side
+    // sees it; the minimum ring reset length covers the clearing.
+    hre_sync u_ring_up_sync (
+        .clk      (core_clk),
+        .rst_n    (core_rst_n),
+        .async_in (ring_port_rst_n),
+        .sync_out (ring_up)
+    );
+
+    assign issue       = req_sync & ring_up & ~ack & ~busy;
     assign issue_write = held_write;
     assign issue_addr  = held_addr;
     assign issue_wdata = held_wdata;

@@ -417,6 +417,7 @@ module hre_top #(
     hre_cfg_crossing u_crossing (
         .ring_clk    (ring_clk),
         .ring_rst_n  (ring_rst),
+        .ring_port_rst_n (ring_rst_n),
         .core_clk    (core_clk),
         .core_rst_n  (core_rst),
         .test_enable (test_enable),

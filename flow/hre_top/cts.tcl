@@ -121,7 +121,7 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
 
 # -clk_nets takes one string of names. Passed as a list, the escaped
 # brackets in the names of generate loops get a second escape.
-set cts_nets [list [join $cts_nets]]
+set cts_nets [join $cts_nets]
 
 # After the tree: the partition pins balanced to the latest, then the top's
 # registers brought to the partitions' registers, which sit the partitions'
@@ -166,3 +166,7 @@ proc level_tree_done {} {
   puts "Top registers: mean [format %.1f $mean] ps against [format %.1f $target] ps, $count delay buffers"
   detailed_placement
 }
+
+# The partitions count in repair's utilization, and the top's own cells
+# fill only its strips
+set repair_utilization 90

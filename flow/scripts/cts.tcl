@@ -18,8 +18,10 @@ foreach inst [find_insts fakeram7_*] {
   $pin disconnect
 }
 
-# Level's own settings, and its trunk if any, ahead of the register tree
+# Level's own settings, and its trunk if any, ahead of the register tree.
+# Repair's utilization bound counts macros, so the top sets its own.
 set cts_nets {}
+set repair_utilization 70
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl
 }
@@ -118,7 +120,7 @@ detailed_placement
 read_clocked_constraints
 proc leaf_arrivals {} {
   set arrivals {}
-  foreach pin [get_pins -of_objects [all_registers] -filter "is_clock"] {
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
       continue
     }
@@ -173,7 +175,7 @@ if {[info exists insertion_target]} {
   }
   for {set count 0} {$count < 8} {incr count} {
     estimate_parasitics -placement
-    set arrivals [lmap pin [get_pins -of_objects [all_registers] -filter "is_clock"] {get_property $pin arrival_max_rise}]
+    set arrivals [lmap pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {get_property $pin arrival_max_rise}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     if {$mean > $insertion_target - $delay_step / 2} {
       break
@@ -196,8 +198,8 @@ report_clock_skew
 # block alone.
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 75
+repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $repair_utilization
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization [expr {$repair_utilization + 5}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -6,6 +6,7 @@ set step $::env(ROUTE_STEP)
 set reports $work/reports
 set top_layer $::env(MAX_ROUTING_LAYER)
 set ::grt_setup_margin 10
+set ::grt_utilization 72
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -33,8 +34,8 @@ if {$step eq "global"} {
 
   # Repair against the routed estimate; moved cells are routed again
   repair_design
-  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization 72
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization 75
+  repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
