@@ -517,6 +517,16 @@ low. The core side performs the access on a rising request, holds the read
 data and raises the acknowledge; it drops the acknowledge when the request
 falls.
 
+The core side counts a request only while ``ring_rst_n`` is released, as
+seen through a third synchronizer in ``core_clk``. The ring side's request
+flop is cleared only once its own synchronized reset has taken effect, two
+``ring_clk`` edges after the port falls, and until then it holds its
+power-up value. When both resets are asserted together, the core side leaves
+reset after a few nanoseconds, long before that, and without the gate it
+would perform an access with an unreset address and data. Since
+``ring_rst_n`` lasts at least 3 ``ring_clk`` cycles, the request flop is
+clear by the time the gate opens.
+
 A ring reset alone during an access drops the request: the access is then
 performed once with its full data, or not at all. A core reset alone clears
 the acknowledge; the ring side still holds the request, so the core side
