@@ -2,7 +2,6 @@
 # openroad session on the previous stage's database
 
 # A level's own stage scripts are prerequisites of that level only
-.SECONDEXPANSION:
 level_script = $$(wildcard flow/$$*/$(1).tcl)
 
 BACKEND_STAGE = flow/scripts/open.tcl flow/scripts/open_corners.tcl constraints/hre_common.sdc constraints/%_func.sdc
@@ -37,7 +36,7 @@ SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: signoff signoff-levels checks checks-clock checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
+.PHONY: signoff signoff-levels checks checks-clock checks-timing checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
 signoff: flow-final
 	status=0; \
 	$(MAKE) --no-print-directory power-sources || status=1; \
@@ -55,7 +54,7 @@ signoff-levels:
 
 checks:
 	status=0; \
-	for check in checks-clock checks-util checks-slvt checks-scan checks-xprop checks-cases; do \
+	for check in checks-clock checks-timing checks-util checks-slvt checks-scan checks-xprop checks-cases; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -73,6 +72,19 @@ checks-clock:
 	  CLOCK_NETLISTS="$(CLOCK_NETLISTS)" CLOCK_SPEFS="$(CLOCK_SPEFS)" CLOCK_REPORT=$(CHECKS_OUT)/clock_$(corner).txt \
 	  sta -no_init -no_splash -exit scripts/checks/clock_flat.tcl > $(CHECKS_OUT)/clock_$(corner).log 2>&1 || status=1; \
 	  grep '^clock_flat' $(CHECKS_OUT)/clock_$(corner).log || tail -3 $(CHECKS_OUT)/clock_$(corner).log;) \
+	exit $$status
+
+# Flat setup and hold over the three levels, from the same netlists and
+# parasitics as checks-clock, at the slow and fast corners
+TIMING_CORNERS := SS FF
+checks-timing:
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	$(foreach corner,$(TIMING_CORNERS),TIMING_CORNER=$(corner) TIMING_TOP=hre_top \
+	  TIMING_NETLISTS="$(CLOCK_NETLISTS)" TIMING_SPEFS="$(CLOCK_SPEFS)" TIMING_SDC=constraints/hre_top_func.sdc \
+	  TIMING_REPORT=$(CHECKS_OUT)/timing_$(corner).txt \
+	  sta -no_init -no_splash -exit scripts/checks/timing_flat.tcl > $(CHECKS_OUT)/timing_$(corner).log 2>&1 || status=1; \
+	  grep '^timing_flat\|^note:' $(CHECKS_OUT)/timing_$(corner).log || tail -3 $(CHECKS_OUT)/timing_$(corner).log;) \
 	exit $$status
 
 # Utilization of each final database, and the grant logic's density
@@ -123,7 +135,17 @@ checks-xprop:
 
 # Each own check must fail on its bad input
 checks-cases:
+	mkdir -p $(CHECKS_OUT)
 	status=0; \
+	TIMING_CORNER=SS TIMING_TOP=timing_case TIMING_NETLISTS=tests/cases/checks/timing_tight/netlist.v \
+	  TIMING_SPEFS= TIMING_ALLOW_NO_SPEF=1 TIMING_SDC=tests/cases/checks/timing_tight/tight.sdc \
+	  TIMING_REPORT=$(CHECKS_OUT)/timing_case.txt scripts/checks/expect_fail.sh 'timing_flat SS: FAIL, setup WNS -' \
+	  sta -no_init -no_splash -exit scripts/checks/timing_flat.tcl || status=1; \
+	$(foreach corner,SS FF,TIMING_CORNER=$(corner) TIMING_TOP=timing_case TIMING_NETLISTS=tests/cases/checks/timing_tight/netlist.v \
+	  TIMING_SPEFS= TIMING_ALLOW_NO_SPEF=1 TIMING_SDC=tests/cases/checks/timing_tight/relaxed.sdc \
+	  TIMING_REPORT=$(CHECKS_OUT)/timing_case_$(corner).txt sta -no_init -no_splash -exit scripts/checks/timing_flat.tcl \
+	  > $(CHECKS_OUT)/timing_case_$(corner).log 2>&1 || status=1; \
+	  grep '^timing_flat' $(CHECKS_OUT)/timing_case_$(corner).log;) \
 	scripts/checks/expect_fail.sh 'slvt_share case: FAIL, [0-9.]*% SLVT' \
 	  python3 scripts/checks/slvt_share.py case tests/cases/checks/slvt_heavy.v || status=1; \
 	scripts/checks/expect_fail.sh 'scan_shift scan_case: FAIL, [0-9]* chains' \

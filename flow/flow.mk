@@ -31,8 +31,14 @@ flow_stage = cd $(CURDIR) && mkdir -p $(call flow_work,$(1))/logs && \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	-log $(call flow_work,$(1))/logs/$(or $(3),$(2)).log $(call flow_work,$(1))/logs/$(or $(3),$(2)).tcl
 
-FLOW_RTL = $(wildcard rtl/*.v rtl/*.vh)
-FLOW_SYNTH = flow/common.mk design.json $(wildcard designs/*.json)
+# A level's synthesis inputs: its design description and the RTL that it
+# lists, so that a change in one level's RTL leaves the others alone
+.SECONDEXPANSION:
+FLOW_JSON_hre_top := design.json
+FLOW_JSON_hre_slice := designs/hre_slice.json
+FLOW_JSON_hre_redirect := designs/hre_redirect.json
+flow_json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_RTL_$(level) := $(FLOW_JSON_$(level)) $(call flow_json_files,$(FLOW_JSON_$(level))) $(wildcard rtl/*.vh)))
 FLOW_OPEN = flow/scripts/open.tcl constraints/hre_common.sdc
 
 .PHONY: flow-synth flow-place flow-abstract flow-ci flow-checks
@@ -46,7 +52,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval flow-synth-$(level): $(FLOW_BUILD)/$(level
 $(foreach level,$(FLOW_LEVELS),$(eval flow-place-$(level): $(FLOW_BUILD)/$(level)/placed.odb))
 
 # Synthesis (ORFS)
-$(FLOW_BUILD)/%/synth.v: flow/%/config.mk $(FLOW_SYNTH) $(FLOW_RTL)
+$(FLOW_BUILD)/%/synth.v: flow/%/config.mk flow/common.mk $$(FLOW_RTL_$$*)
 	mkdir -p $(call flow_work,$*)/logs $(call flow_work,$*)/reports
 	$(call flow_orfs,$*) clean_synth vars
 	$(call flow_orfs,$*) $(call flow_results,$*)/1_2_yosys.v

@@ -7,15 +7,12 @@ set corner $::env(CLOCK_CORNER)
 set insertion_limit 595.0
 set skew_limit 100.0
 
-# Kit views of the corner, every flavour, and the SRAMs
+# Kit views of the corner, every flavour, and the SRAMs. The releases are
+# the platform's: the FF RVT folder also holds a later SIMPLE release.
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 foreach flavour {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*.lib*] {
-      if {![string match *ccs* $lib]} {
-        read_liberty $lib
-      }
-    }
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
   }
 }
 read_liberty $lib_dir/fakeram7_256x32.lib

@@ -1,0 +1,35 @@
+// fails: timing_flat with tight.sdc (24 gates between two flops, far longer than the period); passes with relaxed.sdc
+module timing_case (core_clk, data_in, data_out);
+  input core_clk;
+  input data_in;
+  output data_out;
+  wire [24:0] chain;
+  wire captured;
+  DFFHQNx1_ASAP7_75t_L launch (.CLK(core_clk), .D(data_in), .QN(chain[0]));
+  INVx1_ASAP7_75t_L stage0 (.A(chain[0]), .Y(chain[1]));
+  BUFx2_ASAP7_75t_L stage1 (.A(chain[1]), .Y(chain[2]));
+  INVx1_ASAP7_75t_L stage2 (.A(chain[2]), .Y(chain[3]));
+  BUFx2_ASAP7_75t_L stage3 (.A(chain[3]), .Y(chain[4]));
+  INVx1_ASAP7_75t_L stage4 (.A(chain[4]), .Y(chain[5]));
+  BUFx2_ASAP7_75t_L stage5 (.A(chain[5]), .Y(chain[6]));
+  INVx1_ASAP7_75t_L stage6 (.A(chain[6]), .Y(chain[7]));
+  BUFx2_ASAP7_75t_L stage7 (.A(chain[7]), .Y(chain[8]));
+  INVx1_ASAP7_75t_L stage8 (.A(chain[8]), .Y(chain[9]));
+  BUFx2_ASAP7_75t_L stage9 (.A(chain[9]), .Y(chain[10]));
+  INVx1_ASAP7_75t_L stage10 (.A(chain[10]), .Y(chain[11]));
+  BUFx2_ASAP7_75t_L stage11 (.A(chain[11]), .Y(chain[12]));
+  INVx1_ASAP7_75t_L stage12 (.A(chain[12]), .Y(chain[13]));
+  BUFx2_ASAP7_75t_L stage13 (.A(chain[13]), .Y(chain[14]));
+  INVx1_ASAP7_75t_L stage14 (.A(chain[14]), .Y(chain[15]));
+  BUFx2_ASAP7_75t_L stage15 (.A(chain[15]), .Y(chain[16]));
+  INVx1_ASAP7_75t_L stage16 (.A(chain[16]), .Y(chain[17]));
+  BUFx2_ASAP7_75t_L stage17 (.A(chain[17]), .Y(chain[18]));
+  INVx1_ASAP7_75t_L stage18 (.A(chain[18]), .Y(chain[19]));
+  BUFx2_ASAP7_75t_L stage19 (.A(chain[19]), .Y(chain[20]));
+  INVx1_ASAP7_75t_L stage20 (.A(chain[20]), .Y(chain[21]));
+  BUFx2_ASAP7_75t_L stage21 (.A(chain[21]), .Y(chain[22]));
+  INVx1_ASAP7_75t_L stage22 (.A(chain[22]), .Y(chain[23]));
+  BUFx2_ASAP7_75t_L stage23 (.A(chain[23]), .Y(chain[24]));
+  DFFHQNx1_ASAP7_75t_L capture (.CLK(core_clk), .D(chain[24]), .QN(captured));
+  BUFx2_ASAP7_75t_L out (.A(captured), .Y(data_out));
+endmodule
