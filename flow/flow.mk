@@ -81,12 +81,12 @@ $(FLOW_BUILD)/hre_top/floorplan.odb: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_B
 # They come from the routed database; ABSTRACT_STAGE=placed gives early ones
 # from the placement, for floorplan work at the top.
 ABSTRACT_STAGE ?= final
-export ABSTRACT_STAGE
 define flow_abstract_rule
 $(FLOW_BUILD)/$(1)/abstract/$(1).lef: $(FLOW_BUILD)/$(1)/$(ABSTRACT_STAGE).odb flow/scripts/abstract.tcl constraints/$(1)_func.sdc
 	mkdir -p $$(dir $$@)
 	for corner in slow typical fast; do \
-	  export FLOW_CORNER=$$$$corner; $$(call flow_stage,$(1),abstract,abstract_$$$$corner) || exit 1; \
+	  export FLOW_CORNER=$$$$corner ABSTRACT_STAGE=$(ABSTRACT_STAGE); \
+	  $$(call flow_stage,$(1),abstract,abstract_$$$$corner) || exit 1; \
 	done
 endef
 $(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_abstract_rule,$(level))))

@@ -2,26 +2,34 @@
 # One session a corner, because with several corners loaded every view gets
 # the slow clock-to-output.
 
+# The stage is read before the level's variables, which may hold another
+set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
 source $::env(FLOW_DIR)/scripts/open.tcl
 set corner $::env(FLOW_CORNER)
 set kit_corner [dict get {slow WC typical TC fast BC} $corner]
 set ::env(LIB_FILES) [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]
-set stage [expr {[info exists ::env(ABSTRACT_STAGE)] ? $::env(ABSTRACT_STAGE) : "final"}]
+puts "Abstract of $level at the $corner corner from $stage.odb"
 open_stage $stage.odb
 
 # Constraints without the port driver, which write_timing_model would count
 # into every arc. A routed block is timed with its extracted parasitics and
 # its built tree, whose latency the SDC's port budgets count from.
+# Early views from a database with a tree (cts, grt) use the built tree
+# with placement parasitics. Without it the clock pin's capacitance is that
+# of every sink, which a top can't drive.
 set ::hre_abstract_view 1
-if {$stage eq "final"} {
+if {$stage in {routed final}} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  source $::env(SET_RC_TCL)
+  estimate_parasitics -placement
+}
+if {$stage ne "placed"} {
   set ::clock_tree_built 1
   read_sdc constraints/${level}_func.sdc
   set_propagated_clock [all_clocks]
 } else {
   read_sdc constraints/${level}_func.sdc
-  source $::env(SET_RC_TCL)
-  estimate_parasitics -placement
 }
 
 set out $work/abstract
