@@ -170,3 +170,6 @@ proc level_tree_done {} {
 # The partitions count in repair's utilization, and the top's own cells
 # fill only its strips
 set repair_utilization 90
+
+# The top's register tree feeds many clock gates from its leaves
+set leaf_delay_at_loads 1

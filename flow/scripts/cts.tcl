@@ -22,6 +22,7 @@ foreach inst [find_insts fakeram7_*] {
 # Repair's utilization bound counts macros, so the top sets its own.
 set cts_nets {}
 set repair_utilization 70
+set leaf_delay_at_loads 0
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl
 }
@@ -129,6 +130,20 @@ proc leaf_arrivals {} {
   }
   return [dict map {leaf times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
+
+# A level with clock gates below its leaves (the top) delays a leaf's
+# register pins instead of its input, so that the gates' own leaves are not
+# delayed twice
+proc leaf_registers {leaf} {
+  set pins {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction==output"]] -filter "direction==input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $pin is_clock] && ![string match ICG* [get_property $cell ref_name]]} {
+      lappend pins [get_full_name $pin]
+    }
+  }
+  return $pins
+}
 set delay_step 15.0
 set window 25.0
 for {set round 0} {$round < 2} {incr round} {
@@ -143,9 +158,13 @@ for {set round 0} {$round < 2} {incr round} {
     }
     set cell [get_cells $leaf]
     set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
+    set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {ord::dbu_to_microns $value}]
+    set loads [list $leaf/$input]
+    if {$leaf_delay_at_loads} {
+      set loads [leaf_registers $leaf]
+    }
     for {set count 0} {$count < int($early / $delay_step)} {incr count} {
-      insert_buffer -load_pins [list $leaf/$input] -buffer_cell BUFx2_ASAP7_75t_L \
-        -location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {ord::dbu_to_microns $value}] \
+      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -location $location \
         -buffer_name clkdelay -net_name clknet_delay
       incr inserted
     }
