@@ -146,7 +146,8 @@ proc leaf_registers {leaf} {
 }
 set delay_step 15.0
 set window 25.0
-for {set round 0} {$round < 2} {incr round} {
+set rounds [expr {$leaf_delay_at_loads ? 12 : 2}]
+for {set round 0} {$round < $rounds} {incr round} {
   estimate_parasitics -placement
   set arrivals [leaf_arrivals]
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -160,10 +161,15 @@ for {set round 0} {$round < 2} {incr round} {
     set input [expr {[string match ICG* [get_property $cell ref_name]] ? "CLK" : "A"}]
     set location [lmap value [[sta::sta_to_db_inst $cell] getLocation] {ord::dbu_to_microns $value}]
     set loads [list $leaf/$input]
+    set count_limit [expr {int($early / $delay_step)}]
+
+    # At loads, one buffer a round: the last one drives every register of
+    # the leaf and is slower than the step
     if {$leaf_delay_at_loads} {
       set loads [leaf_registers $leaf]
+      set count_limit [expr {[llength $loads] ? 1 : 0}]
     }
-    for {set count 0} {$count < int($early / $delay_step)} {incr count} {
+    for {set count 0} {$count < $count_limit} {incr count} {
       insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -location $location \
         -buffer_name clkdelay -net_name clknet_delay
       incr inserted
@@ -171,6 +177,9 @@ for {set round 0} {$round < 2} {incr round} {
   }
   puts "Leaf balancing round $round: latest leaf [format %.1f $latest] ps, $inserted delay buffers"
   detailed_placement
+  if {$inserted == 0} {
+    break
+  }
 }
 
 # The level's own steps on the built tree
