@@ -74,6 +74,13 @@ $(FLOW_BUILD)/%/global.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_OPEN) constraints/%_f
 $(FLOW_BUILD)/%/placed.odb: $(FLOW_BUILD)/%/global.odb $(FLOW_OPEN) constraints/%_func.sdc flow/scripts/detail_place.tcl flow/scripts/report_timing.tcl
 	$(call flow_stage,$*,detail_place)
 
+# The redirect places the pins of slices 1 and 2 under the slice's own
+$(FLOW_BUILD)/hre_slice/pins.txt: $(FLOW_BUILD)/hre_slice/placed.odb flow/scripts/pin_positions.tcl
+	PINS_DB=$< PINS_OUT=$@ openroad -no_init -no_splash -exit flow/scripts/pin_positions.tcl
+$(FLOW_BUILD)/hre_redirect/floorplan.odb: $(FLOW_BUILD)/hre_slice/pins.txt flow/hre_top/outline.tcl
+$(FLOW_BUILD)/hre_redirect/global.odb: $(FLOW_BUILD)/hre_slice/pins.txt flow/hre_top/outline.tcl
+$(FLOW_BUILD)/hre_top/floorplan.odb: flow/hre_top/outline.tcl
+
 # The top places the partitions from their abstracts
 $(FLOW_BUILD)/hre_top/floorplan.odb: $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/abstract/$(level).lef)
 

@@ -9,11 +9,33 @@ set middle [expr {$die_width / 2}]
 set_io_pin_constraint -region left:* -pin_names [port_names slc0_*]
 set_io_pin_constraint -region right:* -pin_names [port_names slc3_*]
 
-# Lanes of slices 1 and 2 enter the north edge, each on its own half, with
-# the clock pin between them where the top's branch arrives
-set_io_pin_constraint -region top:0-[expr {$middle - 2}] -pin_names [port_names slc1_*]
-set_io_pin_constraint -region top:[expr {$middle + 2}]-$die_width -pin_names [port_names slc2_*]
+# Lanes of slices 1 and 2 enter the north edge, each pin right under its
+# slice pin, so that the lanes cross the channel straight on M5. The slice's
+# pins come from its placed database and the offsets from the top's outline.
 set die_height [ord::dbu_to_microns [$die yMax]]
+set slice_pins [open $::env(FLOW_BUILD)/hre_slice/pins.txt]
+set slice_xbr {}
+while {[gets $slice_pins line] >= 0} {
+  lassign $line kind name x y
+  if {$kind eq "die"} {
+    lassign [list $name $x] slice_width slice_height
+  } elseif {[string match xbr_* $name]} {
+    dict set slice_xbr $name $x
+  }
+}
+close $slice_pins
+source $flow_dir/hre_top/outline.tcl
+set outline [top_outline $slice_width $slice_height $die_width $die_height]
+foreach index {1 2} {
+  set offset [expr {[lindex [dict get $outline slice_x] $index] - [dict get $outline redirect_x]}]
+  dict for {name x} $slice_xbr {
+    set pin_x [expr {0.012 + round(($offset + $x - 0.012) / 0.048) * 0.048}]
+    place_pin -pin_name [regsub {^xbr_} $name slc${index}_] -layer M5 -pin_size {0.048 0.48} \
+      -location [list $pin_x [expr {$die_height - 0.24}]]
+  }
+}
+
+# The clock pin between the two groups, where the top's branch arrives
 place_pin -pin_name core_clk -layer M5 -pin_size {0.048 0.48} \
   -location [list $middle [expr {$die_height - 0.24}]]
 

@@ -94,11 +94,19 @@ proc stitch {chain scan_in scan_out} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The scan-out port leaves its tie-off for the last flop's output
+  # The scan-out port leaves its tie-off for a buffer on the last flop's
+  # output, so that the port's load is kept off that flop's functional net
   set port [$block findBTerm $scan_out]
   set old [$port getNet]
   $port disconnect
-  $port connect $previous
+  set name [regsub -all {[^A-Za-z0-9]+} $scan_out _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}buffer]
+  set net [odb::dbNet_create $block ${name}net]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $net
+  $port connect $net
+  $buffer setLocation {*}[[lindex $chain end] getLocation]
+  $buffer setPlacementStatus PLACED
   remove_dead_drivers $old
 }
 

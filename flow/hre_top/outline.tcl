@@ -1,0 +1,34 @@
+# Outline of the quad from the partitions' sizes (um): the four slices in a
+# row along the north edge, the redirect centred on the south, the top's own
+# logic in the strips and corners left. The redirect's pins to slices 1 and
+# 2 are placed from the same figures, so that the lanes cross the channel
+# straight.
+
+proc top_outline {slice_width slice_height redirect_width redirect_height} {
+  set site_width 0.054
+  set row_height 0.270
+
+  # Strips, in um. The north strip holds the tag ports' buffers, the channel
+  # under the slices the clock tap, the sides the ring nodes, and the south
+  # strip the P and E registers under the redirect. Channels between slices
+  # stay under the 12 um limit.
+  set margin 1.08
+  set slice_gap 5.4
+  set north_strip 3.24
+  set channel 8.1
+  set south_strip 6.48
+  set side [expr {max(10.8, ($redirect_width - 4 * $slice_width - 3 * $slice_gap) / 2 + 2)}]
+
+  set die_width [expr {2 * $margin + 2 * $side + 4 * $slice_width + 3 * $slice_gap}]
+  set die_height [expr {2 * $margin + $north_strip + $slice_height + $channel + $redirect_height + $south_strip}]
+  set die_width [expr {floor($die_width / $site_width + 1e-6) * $site_width}]
+  set die_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-6) * $row_height + 2 * $margin}]
+
+  set slice_x {}
+  for {set index 0} {$index < 4} {incr index} {
+    lappend slice_x [expr {$margin + $side + $index * ($slice_width + $slice_gap)}]
+  }
+  return [dict create margin $margin die_width $die_width die_height $die_height \
+    slice_x $slice_x slice_y [expr {$die_height - $margin - $north_strip - $slice_height}] \
+    redirect_x [expr {($die_width - $redirect_width) / 2}] redirect_y [expr {$margin + $south_strip}]]
+}
