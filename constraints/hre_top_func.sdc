@@ -50,6 +50,14 @@ set_input_delay -min 0 {*}$core $scan_in
 set_output_delay -max [expr {0.40 * $period}] {*}$core $scan_out
 set_output_delay -min 0 {*}$core $scan_out
 
+# With the test controls left open in the flow, scan_en would be timed at
+# the functional period to every flop of both clocks across the die. It
+# settles within a shift cycle (10 ns), so the flow gives it that, and the
+# shift paths still get their hold repair.
+if {[info exists ::hre_scan_free]} {
+  set_max_delay 10000 -from $test_controls
+}
+
 # ring_clk: register ring, in on the west edge, out on the east edge
 set ring_in [get_ports -filter "direction == input" {ring_in_* ring_out_*}]
 set ring_out [get_ports -filter "direction == output" {ring_in_* ring_out_*}]
