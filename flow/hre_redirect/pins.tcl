@@ -30,14 +30,14 @@ foreach index {1 2} {
   set offset [expr {[lindex [dict get $outline slice_x] $index] - [dict get $outline redirect_x]}]
   dict for {name x} $slice_xbr {
     set pin_x [expr {0.012 + round(($offset + $x - 0.012) / 0.048) * 0.048}]
-    place_pin -pin_name [regsub {^xbr_} $name slc${index}_] -layer M5 -pin_size {0.048 0.48} \
-      -location [list $pin_x [expr {$die_height - 0.24}]]
+    place_pin -pin_name [regsub {^xbr_} $name slc${index}_] -layer M5 -pin_size {0.024 0.084} \
+      -location [list $pin_x [expr {$die_height - 0.042}]]
   }
 }
 
 # The clock pin between the two groups, where the top's branch arrives
-place_pin -pin_name core_clk -layer M5 -pin_size {0.048 0.48} \
-  -location [list $middle [expr {$die_height - 0.24}]]
+place_pin -pin_name core_clk -layer M5 -pin_size {0.024 0.084} \
+  -location [list [expr {0.012 + round(($middle - 0.012) / 0.048) * 0.048}] [expr {$die_height - 0.042}]]
 
 # South: the mesh egress in the middle, configuration, reset and scan to
 # either side, toward the top's logic

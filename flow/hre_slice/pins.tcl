@@ -19,9 +19,10 @@ foreach pattern {cfg_* scan_* test_mode core_rst_n} {
 }
 set_io_pin_constraint -region bottom:$split_xbr-$die_width -pin_names $control
 
-# The clock pin sits at the middle of the south edge, where the top's tree
-# branch arrives
-place_pin -pin_name core_clk -layer M5 -pin_size {0.048 0.48} \
-  -location [list [expr {$die_width / 2}] 0.24]
+# The clock pin sits on the M5 track nearest the middle of the south edge,
+# where the top's tree branch arrives. Pins have the layer's minimum width,
+# since the deck allows M5 only at its listed widths.
+place_pin -pin_name core_clk -layer M5 -pin_size {0.024 0.084} \
+  -location [list [expr {0.012 + round(($die_width / 2 - 0.012) / 0.048) * 0.048}] 0.042]
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096

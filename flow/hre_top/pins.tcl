@@ -28,6 +28,6 @@ set_io_pin_constraint -region right:$low-$high -pin_names [port_names ring_out_*
 # arrives from the chip's spine there
 set_io_pin_constraint -region left:0-$low \
   -pin_names [concat [port_names core_rst_n] [port_names scan_*] [port_names test_mode]]
-place_pin -pin_name core_clk -layer M5 -pin_size {0.048 0.48} -location {2.4 0.24}
+place_pin -pin_name core_clk -layer M5 -pin_size {0.024 0.084} -location {2.412 0.042}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096
