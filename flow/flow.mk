@@ -31,14 +31,15 @@ flow_stage = cd $(CURDIR) && mkdir -p $(call flow_work,$(1))/logs && \
 	openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
 	-log $(call flow_work,$(1))/logs/$(or $(3),$(2)).log $(call flow_work,$(1))/logs/$(or $(3),$(2)).tcl
 
-# A level's synthesis inputs: its design description and the RTL that it
-# lists, so that a change in one level's RTL leaves the others alone
+# A level's synthesis inputs: the RTL that its design description lists,
+# so that a change in one level's RTL, or in the bench runs that the
+# description also lists, leaves the others alone
 .SECONDEXPANSION:
 FLOW_JSON_hre_top := design.json
 FLOW_JSON_hre_slice := designs/hre_slice.json
 FLOW_JSON_hre_redirect := designs/hre_redirect.json
 flow_json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
-$(foreach level,$(FLOW_LEVELS),$(eval FLOW_RTL_$(level) := $(FLOW_JSON_$(level)) $(call flow_json_files,$(FLOW_JSON_$(level))) $(wildcard rtl/*.vh)))
+$(foreach level,$(FLOW_LEVELS),$(eval FLOW_RTL_$(level) := $(call flow_json_files,$(FLOW_JSON_$(level))) $(wildcard rtl/*.vh)))
 FLOW_OPEN = flow/scripts/open.tcl constraints/hre_common.sdc
 
 .PHONY: flow-synth flow-place flow-abstract flow-ci flow-checks
