@@ -67,6 +67,19 @@ pictures:
 	  python3 scripts/layout_picture.py build/pictures/$$level.dump runs/$${level}_placed.png 700 || exit 1; \
 	done
 
+# Layout pictures of the routed levels, drawn from their GDS as it stands.
+# Nothing is built here, so a missing GDS fails before any picture is drawn.
+PYTHON_EXE ?= python3
+
+.PHONY: pictures-routed
+pictures-routed:
+	for level in $(LEVELS); do \
+	  test -f $(FLOW_BUILD)/$$level/final.gds || { echo "no GDS of $$level in $(FLOW_BUILD)"; exit 1; }; \
+	done
+	for level in $(LEVELS); do \
+	  $(PYTHON_EXE) scripts/gds_picture.py $(FLOW_BUILD)/$$level/final.gds $$level runs/$${level}_routed.png 1200 || exit 1; \
+	done
+
 # Own simulation
 build/sim/Vhre_tb: $(RTL) $(RTL_INCLUDES) $(BENCH) $(SIM_MODELS)
 	mkdir -p build/sim
