@@ -67,11 +67,13 @@ insert_buffer -load_pins $tap_loads -buffer_cell $trunk_buffer -location [list $
   -buffer_name clk_tap -net_name clknet_tap
 
 # Trunk from the port: up the west edge to the channel, then east along it,
-# a buffer every 50 um or so
+# a buffer every 100 um or so. On the double-width M6 and M7 wires a stage's
+# delay is nearly all the buffer's, so a buffer every 50 um cost 35 ps a
+# stage for little slew gained (339 ps at the slice pins).
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_x [expr {max(3.0, [ord::dbu_to_microns [$port_box xMin]] + 1.0)}]
-set stops [list [list $port_x [expr {$channel_y / 2}]] [list $port_x $channel_y]]
-for {set x [expr {$port_x + 50.0}]} {$x < $tap_x - 25.0} {set x [expr {$x + 50.0}]} {
+set stops [list [list $port_x $channel_y]]
+for {set x [expr {$port_x + 100.0}]} {$x < $tap_x - 50.0} {set x [expr {$x + 100.0}]} {
   lappend stops [list $x $channel_y]
 }
 set next [driver_of [lindex $tap_loads 0]]

@@ -11,13 +11,15 @@ proc top_outline {slice_width slice_height redirect_width redirect_height} {
   # Strips, in um. The north strip holds the tag ports' buffers, the channel
   # under the slices the clock tap, the sides the ring nodes, and the south
   # strip the P and E registers under the redirect. Channels between slices
-  # stay under the 12 um limit.
+  # stay under the 12 um limit. The four egress lanes leave the redirect's
+  # south edge and fan out along the south strip to their ports under each
+  # slice; at 6.48 um the strip overflowed by 12,000 at global routing.
   set margin 1.08
   set slice_gap 5.4
   set north_strip 3.24
-  set channel 8.1
-  set south_strip 6.48
-  set side [expr {max(10.8, ($redirect_width - 4 * $slice_width - 3 * $slice_gap) / 2 + 2)}]
+  set channel 9.72
+  set south_strip 11.88
+  set side [expr {max(14.04, ($redirect_width - 4 * $slice_width - 3 * $slice_gap) / 2 + 2)}]
 
   set die_width [expr {2 * $margin + 2 * $side + 4 * $slice_width + 3 * $slice_gap}]
   set die_height [expr {2 * $margin + $north_strip + $slice_height + $channel + $redirect_height + $south_strip}]
