@@ -217,7 +217,13 @@ the RTL, they take about 33 s together.
        port to the set of one entry must wait until that entry's request
        has left, and an entry that is never freed holds its set so that the
        run does not drain. This assumes at least 16 entries per lane, as
-       planned. After the transition, ``START`` is refused while a
+       planned. Each entry is then probed from its own port as well: the
+       port fills entries 0 to *n* of its lane against stalled outputs,
+       and a request to the set of entry *n* on the same port, bound for
+       the one output left open, must wait until that entry's request has
+       left. A second pass repeats this with the sets complemented, so
+       that every bit of every entry is compared at both values. After
+       the transition, ``START`` is refused while a
        straggler waits in P of each mesh port in turn, behind a full intake
        buffer. A second transition, with every walker stopped after its
        first eight sets, covers the map banks. One port of each slice waits
@@ -327,6 +333,15 @@ was then answered by the tracker probes and the map bank cases of the
 show, or rest on a point that the documents leave open, so no run is
 expected to catch them.
 
+The slice partition's own draw runs through the same bench, with the
+mutant in all four slices. Its survivor in the tracker compare of port 0
+(one set bit of entry 10 held at one) is caught by the same-port tracker
+probes of the ``review`` run, which bring the draw to 26 of 30 over all
+modules and 18 of 20 in control logic. Three of its other survivors are
+in the table below. We ran every run with and without each of them: with
+the first two, every port of the quad carries the same values in every
+cycle, and with the third only a header whose valid is low differs.
+
 .. list-table::
    :header-rows: 1
    :widths: 35 65
@@ -360,3 +375,23 @@ expected to catch them.
      - The interface asks only that the walker wins at least once every 16
        cycles, so winning every time is allowed. The ports wait longer, but
        no latency is promised during a transition.
+   * - Write enable of a slice's replay store held high
+     - A replay read then also writes a stale park header into the entry
+       that it reads. The store returns the old word on a write, so the
+       replay still gets its parked header. Each entry is read once between
+       two walk starts of its region, and the next read of it follows a new
+       park, so the overwritten word is never read.
+   * - Drain-zero flag of epoch bit 0 reset to zero in a slice
+     - The flag is right again from the first edge after the reset, so the
+       sequencer's registered copy, which the reset clears anyway, differs
+       for one cycle at most. The sequencer looks only at the flags of the
+       new epoch's bit, which is bit 1 after every core reset, and bit 0
+       takes that role only once a transition has run.
+   * - Entry 0 of a slice's delivery FIFO for lane 0 loaded whenever the
+       FIFO is empty or empties
+     - The entry then takes the redirect's output register, which holds
+       the last header pushed into the FIFO, and that is the header the
+       entry would have kept. Only after a core reset in mid-traffic do the
+       two differ, and then ``tag<j>_dlv0_header`` shows another old header
+       while ``tag<j>_dlv0_valid`` is low. The interface leaves the header
+       open while valid is low.
