@@ -5,3 +5,57 @@ set place_density 0.50
 
 # Two chains on core_clk and one on ring_clk, after the partitions' 20
 set scan_chains {core_clk {20 21} ring_clk {22}}
+
+# The P registers of slices 1 and 2, and the configuration bus, are moved
+# into the channel above the redirect, next to the slice pins that they
+# drive, once the cells are placed. Placed by their mesh ports on the south
+# edge, the P registers' outputs crossed the redirect on M7 into the few um
+# of the slice's mesh pins, and global routing overflowed there (7,000,
+# vertical). Placement regions this small made the placer diverge
+# (GPL-0304), so the cells are laid out in rows at half density and the
+# detailed placer legalizes them.
+proc move_into_channel {modules x1 x2} {
+  set block [ord::get_db_block]
+  set redirect [lindex [find_insts hre_redirect] 0]
+  set slice [lindex [find_insts hre_slice] 0]
+  set halo [ord::microns_to_dbu 2.2]
+  set y1 [expr {[[$redirect getBBox] yMax] + $halo}]
+  set y2 [expr {[[$slice getBBox] yMin] - $halo}]
+  set row [ord::microns_to_dbu 0.27]
+  set x $x1
+  set y $y1
+  set count 0
+  foreach inst [$block getInsts] {
+    set member 0
+    foreach module $modules {
+      if {[string match $module/* [$inst getName]]} {
+        set member 1
+      }
+    }
+    if {!$member} {
+      continue
+    }
+    set width [[$inst getMaster] getWidth]
+    if {$x + 2 * $width > $x2} {
+      set x $x1
+      set y [expr {$y + $row}]
+      if {$y + $row > $y2} {
+        set y $y1
+      }
+    }
+    $inst setLocation $x $y
+    set x [expr {$x + 2 * $width}]
+    incr count
+  }
+  puts "Moved $count cells of $modules into the channel"
+}
+
+proc level_placed {} {
+  foreach index {1 2} {
+    set box [[[ord::get_db_block] findInst u_slice$index] getBBox]
+    move_into_channel u_ingress$index [$box xMin] [expr {[$box xMin] + int(0.35 * [$box getDX])}]
+  }
+  set die_middle [expr {[[[ord::get_db_block] getDieArea] xMax] / 2}]
+  set span [ord::microns_to_dbu 20.0]
+  move_into_channel u_cfg_bus [expr {$die_middle - $span}] [expr {$die_middle + $span}]
+}

@@ -16,6 +16,9 @@ global_placement -skip_io -density $place_density
 source $flow_dir/$level/pins.tcl
 
 global_placement -timing_driven -routability_driven -density $place_density
+if {[info procs level_placed] ne ""} {
+  level_placed
+}
 source $flow_dir/scripts/scan_stitch.tcl
 global_connect
 check_constraints
