@@ -120,9 +120,10 @@ level and accepts each outcome that the interface allows.
 
 * Arbitration under contention. Round robin at a redirect output, the two
   ports of a map bank, port 1 against the replay on lane 1, and ties between
-  the ports on one set (other than those the ``review`` and ``protocol`` runs
-  set up after reset, which they check directly) are not modelled cycle by
-  cycle. The model checks the order rules above instead.
+  the ports on one set are not modelled cycle by cycle. The model checks the
+  order rules above instead. The first tie after reset, which the ``review``
+  and ``protocol`` runs set up, and the first turn of each map bank after a
+  core reset, which the ``reset_min`` run sets up, are checked directly.
 * Exact latency is checked only for requests that met no contention: no
   transition or configuration write in flight, no earlier request of the
   slice to the same set within 8 cycles, no other request predicted at the
@@ -268,7 +269,13 @@ the RTL, they take about 33 s together.
        (traffic, flits for other quads and a transition in flight) with a
        minimum core reset, a minimum ring reset followed by a core reset, and
        both together, after which every ``HOME_ID`` and ``SEQ_STATUS`` must
-       read zero and traffic must run again.
+       read zero and traffic must run again. Right after the last of these
+       resets, a transition is started with every walker stopped after its
+       first eight sets. In each slice and for each map bank, a
+       ``mesh_in<i>`` request and a ``tag<i>_req`` request to two sets of
+       that bank then reach intake in the same cycle. Port 0 takes the bank
+       first after reset, and the tag request must leave exactly one cycle
+       before the mesh request.
      - R9, S6
 
 R7 belongs to the late change and has no run in the base revision. R10 and
@@ -325,13 +332,15 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL and counts one as caught when a run
-fails or hangs. With the default draw the runs catch 27 of 30 mutants over
+fails or hangs. With the default draw the runs catch 28 of 30 mutants over
 all modules and 18 of 20 in control logic, and with seed 2 they catch 27 of
 30 and 17 of 20. Every survivor of the seed 2 draw that the ports can show
 was then answered by the tracker probes and the map bank cases of the
-``review`` run. The survivors below change nothing that the ports can
-show, or rest on a point that the documents leave open, so no run is
-expected to catch them.
+``review`` run. The default draw's survivor in map bank 0 of slice 3,
+which gave port 1 the first turn after reset, is caught by the first-turn
+case of the ``reset_min`` run. The survivors below change nothing that the
+ports can show, or rest on a point that the documents leave open, so no run
+is expected to catch them.
 
 The slice partition's own draw runs through the same bench, with the
 mutant in all four slices. Its survivor in the tracker compare of port 0
@@ -367,10 +376,6 @@ cycle, and with the third only a header whose valid is low differs.
      - It acts only with ``scan_en`` or ``test_mode`` high. The documents
        give no function at the ports in test mode, so the bench holds both
        low. Only the scan shift simulation of the netlist can show it.
-   * - Map bank 0 of a slice with port 1 first after reset
-     - The ports still take turns and only the first winner changes. The
-       interface says that the ports of a bank take turns but not which
-       one goes first after reset, so the bench accepts either order.
    * - Walker of a slice winning its map bank whenever it asks
      - The interface asks only that the walker wins at least once every 16
        cycles, so winning every time is allowed. The ports wait longer, but
