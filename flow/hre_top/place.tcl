@@ -6,7 +6,7 @@ set place_density 0.50
 # Two chains on core_clk and one on ring_clk, after the partitions' 20
 set scan_chains {core_clk {20 21} ring_clk {22}}
 
-# The P registers of slices 1 and 2, and the configuration bus, are moved
+# The P registers of slices 1 and 2 are moved
 # into the channel above the redirect, next to the slice pins that they
 # drive, once the cells are placed. Placed by their mesh ports on the south
 # edge, the P registers' outputs crossed the redirect on M7 into the few um
@@ -55,7 +55,4 @@ proc level_placed {} {
     set box [[[ord::get_db_block] findInst u_slice$index] getBBox]
     move_into_channel u_ingress$index [$box xMin] [expr {[$box xMin] + int(0.35 * [$box getDX])}]
   }
-  set die_middle [expr {[[[ord::get_db_block] getDieArea] xMax] / 2}]
-  set span [ord::microns_to_dbu 20.0]
-  move_into_channel u_cfg_bus [expr {$die_middle - $span}] [expr {$die_middle + $span}]
 }

@@ -1,3 +1,12 @@
 # The partitions count in repair's utilization, and the top's own cells
 # fill only its strips
 set ::grt_utilization 90
+
+# The global router blocks the top routing layer over a macro when the
+# layers under it are obstructed (M1 to M6 in the partitions' abstracts), so
+# with M7 on top no signal could cross a partition and the top overflowed
+# over the redirect (6,979, with M7 at 0.3%). M8 is given to it with no
+# capacity, so that M7 counts as a layer between others; detailed routing
+# stays on M2 to M7. Overflow fell to 3,397 with M7 at 2.5%.
+set_routing_layers -signal M2-M8 -clock M4-M7
+set_global_routing_layer_adjustment M8 1.0

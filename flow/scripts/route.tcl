@@ -53,14 +53,15 @@ if {$step eq "detail"} {
   routing_layers
 
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
 
   # The kit's technology LEF has no antenna rules, so this finds nothing
   # today. It is kept so that a rule added to the LEF is repaired here.
   set antenna_rounds 0
   while {[check_antennas -report_file $reports/route_antennas.rpt] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
+      -droute_end_iter 64 -verbose 1
     incr antenna_rounds
   }
 
