@@ -7,6 +7,7 @@ set reports $work/reports
 set top_layer $::env(MAX_ROUTING_LAYER)
 set ::grt_setup_margin 10
 set ::grt_utilization 72
+set ::grt_slew_margin 0
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -33,7 +34,7 @@ if {$step eq "global"} {
   stage_report grt_first
 
   # Repair against the routed estimate; moved cells are routed again
-  repair_design
+  repair_design -slew_margin $::grt_slew_margin
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
