@@ -57,3 +57,16 @@ name = "fakeram7_256x32"
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/macros/fakeram7_128x64.v"]
+
+# The redirect's only register, DRAIN, is read-only and 16 bits wide, so
+# the configuration write data is unread and read data bits 31:16 are zero.
+# The ports stay, so that every partition has the same configuration link.
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata*"]
+reason = "DRAIN is read-only; the link carries write data to every partition alike"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "DRAIN holds 16 bits; the upper read data bits are zero"

@@ -8,5 +8,4 @@ set ::grt_utilization 90
 # over the redirect (6,979, with M7 at 0.3%). M8 is given to it with no
 # capacity, so that M7 counts as a layer between others; detailed routing
 # stays on M2 to M7. Overflow fell to 3,397 with M7 at 2.5%.
-set_routing_layers -signal M2-M8 -clock M4-M7
-set_global_routing_layer_adjustment M8 1.0
+set ::grt_top_layer M8

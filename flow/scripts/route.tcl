@@ -8,6 +8,7 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set ::grt_setup_margin 10
 set ::grt_utilization 72
 set ::grt_slew_margin 0
+set ::grt_top_layer $top_layer
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -21,10 +22,21 @@ proc routing_layers {} {
   }
 }
 
+# A level may give global routing a layer above its own with no capacity
+# (::grt_top_layer); detailed routing keeps to the level's layers
+proc global_layers {} {
+  global top_layer
+  if {$::grt_top_layer ne $top_layer} {
+    set_routing_layers -signal M2-$::grt_top_layer -clock M4-$top_layer
+    set_global_routing_layer_adjustment $::grt_top_layer 1.0
+  }
+}
+
 if {$step eq "global"} {
   open_corners cts.odb
   read_clocked_constraints
   routing_layers
+  global_layers
 
   # No pin_access ahead of global routing: with it, the slice sat in the
   # overflow rounds for over ten minutes, without it they end in five. The
@@ -54,15 +66,14 @@ if {$step eq "detail"} {
   routing_layers
 
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -droute_end_iter 64 -verbose 1
+    -droute_end_iter 64 -verbose 1
 
   # The kit's technology LEF has no antenna rules, so this finds nothing
   # today. It is kept so that a rule added to the LEF is repaired here.
   set antenna_rounds 0
   while {[check_antennas -report_file $reports/route_antennas.rpt] && $antenna_rounds < 3} {
     repair_antennas
-    detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer \
-      -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter 64 -verbose 1
     incr antenna_rounds
   }
 
