@@ -22,15 +22,11 @@ $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/cts.odb $(BACKEND_STAGE) flow/scripts/r
 $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/scripts/route.tcl $(call level_script,route)
 	export ROUTE_STEP=detail; $(call flow_stage,$*,route,route_detail)
 
-# ECO on the routed database: port buffers and slew against extracted wires
-$(FLOW_BUILD)/%/eco.odb: $(FLOW_BUILD)/%/routed.odb $(BACKEND_STAGE) flow/scripts/eco.tcl $(call level_script,route)
-	$(call flow_stage,$*,eco)
-
 # Fill, final database, DEF, netlist and GDS
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/eco.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl
 	$(call flow_stage,$*,finish)
 
-.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/%/eco.odb
+.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
 
 # Sign-off of every level, partitions first, then the project's own checks
 # and the hand-off views. Every step runs, and the target fails at the end if

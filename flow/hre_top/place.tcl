@@ -14,13 +14,8 @@ set scan_chains {core_clk {20 21} ring_clk {22}}
 # vertical). Placement regions this small made the placer diverge
 # (GPL-0304), so the cells are laid out in rows at half density and the
 # detailed placer legalizes them.
-proc move_into_channel {modules x1 x2} {
+proc move_into_box {modules x1 y1 x2 y2} {
   set block [ord::get_db_block]
-  set redirect [lindex [find_insts hre_redirect] 0]
-  set slice [lindex [find_insts hre_slice] 0]
-  set halo [ord::microns_to_dbu 2.2]
-  set y1 [expr {[[$redirect getBBox] yMax] + $halo}]
-  set y2 [expr {[[$slice getBBox] yMin] - $halo}]
   set row [ord::microns_to_dbu 0.27]
   set x $x1
   set y $y1
@@ -47,12 +42,29 @@ proc move_into_channel {modules x1 x2} {
     set x [expr {$x + 2 * $width}]
     incr count
   }
-  puts "Moved $count cells of $modules into the channel"
+  puts "Moved $count cells of $modules"
 }
 
 proc level_placed {} {
+  set block [ord::get_db_block]
+  set redirect [[lindex [find_insts hre_redirect] 0] getBBox]
+  set slice [[lindex [find_insts hre_slice] 0] getBBox]
+  set halo [ord::microns_to_dbu 2.2]
+  set channel_bottom [expr {[$redirect yMax] + $halo}]
+  set channel_top [expr {[$slice yMin] - $halo}]
   foreach index {1 2} {
-    set box [[[ord::get_db_block] findInst u_slice$index] getBBox]
-    move_into_channel u_ingress$index [$box xMin] [expr {[$box xMin] + int(0.35 * [$box getDX])}]
+    set box [[$block findInst u_slice$index] getBBox]
+    move_into_box u_ingress$index [$box xMin] $channel_bottom \
+      [expr {[$box xMin] + int(0.35 * [$box getDX])}] $channel_top
   }
+
+  # The ring node, the configuration crossing and bus and the sequencer go
+  # to the southwest region, by the ring ports and the redirect's and slice
+  # 0's configuration pins. Left to the placer, they gathered in the channel
+  # under the gap between slices 1 and 2 with the P registers and the clock
+  # tap, and global routing overflowed there (3,397, horizontal).
+  set core [$block getCoreArea]
+  move_into_box {u_ring_node u_crossing u_cfg_bus u_sequencer} \
+    [expr {[$core xMin] + [ord::microns_to_dbu 15.0]}] [expr {[$redirect yMin]}] \
+    [expr {[$redirect xMin] - $halo}] $channel_top
 }

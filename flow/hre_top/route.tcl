@@ -9,3 +9,9 @@ set ::grt_utilization 90
 # capacity, so that M7 counts as a layer between others; detailed routing
 # stays on M2 to M7. Overflow fell to 3,397 with M7 at 2.5%.
 set ::grt_top_layer M8
+
+# The partitions' edge pins crowd M4 and M6 where the lanes enter them
+# (the redirect's west and east edges carry about 370 pins each), and at
+# 0.25 the top kept 2,545 overflows on M6 there; 0.15, as in the redirect,
+# leaves 1,503 after five rounds
+set_global_routing_layer_adjustment M2-M7 0.15
