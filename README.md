@@ -17,45 +17,56 @@ ingress in yellow) around it.
 
 ## Status
 
-The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34) and
-passes the top-level testbench, with coverage and mutants. Every level is
-placed on its designed floorplan with positive setup slack at SS. The
-partitions have clock trees and route globally without overflow; detailed
-routing, GDS, the top's back end and the full sign-off runs are still ahead,
-so the design is **not signed off** and the RTL is not frozen. Figures come
-from the runs named in the table, on the commit that added this table.
+The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34). One
+RTL change came out of this pass (the configuration crossing at power-up,
+runs/rtl_changes.rst). The RTL is **not frozen** yet, because the top has
+not been routed. Both partitions are routed to GDS and have had the full
+`signoff run`; the top is placed and has its clock tree on early views of
+the partitions, and its global routing does not converge yet. The design is
+**not signed off**. Figures come from the runs named in the table. The
+redirect's databases were built by the flow as of commit 497573c, and the
+later changes to shared scripts leave its stages as they were; the slice's
+by the flow as of commit 398a34a (runs/signoff_partitions.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, outside a transition | 8.0 requests per cycle | 8.000 | bench `test=workload` |
 | Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from mesh) | bench `test=workload` |
 | Throughput during a transition | no limit | 5.8 requests per cycle | bench `test=workload` |
-| Line and branch coverage | 90% | met | `signoff --only coverage` at the top |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | `signoff --only mutants` at the top |
-| Setup at SS, placed, ideal clocks (5% OCV, 35 ps) | WNS at least -59 ps | slice +194 ps, redirect +209 ps, top +110 ps | runs/place_first.rst |
-| Grant loop slack, placed | 60 ps after routing | +371 ps placed | runs/place_first.rst |
-| Setup and hold at global route, partitions | met | slice +48 / +19 ps, redirect +84 / +19 ps | runs/route_partitions.rst |
-| Setup and hold at SS and FF after routing | met | not run yet | |
+| Line and branch coverage | 90% | 726 of 726 lines, 323 of 323 branches | `signoff --only coverage` at the top |
+| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 | `signoff --only mutants` at the top |
+| Mutants caught (slice) | 85% all, 70% control | 26 of 30, 18 of 20 | runs/signoff_slice_first.rst |
+| Redirect sign-off | PASS | OPEN: slew 6 pins up to 322.4 ps (limit 320), scan_in[2] without port buffer; everything else passes | runs/signoff_partitions.rst |
+| Slice sign-off | PASS | see runs/signoff_partitions.rst | runs/signoff_partitions.rst |
+| Setup and hold after routing, redirect (SS, FF, 5% OCV) | met | +132.4 ps, +6.9 ps | runs/signoff_partitions.rst |
+| Grant loop setup, routed slice | at least 60 ps | +121.9 ps slice WNS (first build) | runs/signoff_slice_first.rst |
+| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect see record; top not run | runs/signoff_partitions.rst |
+| DRC, LVS, routing | clean | redirect and slice clean (slice first build: clean after the strap fix is rebuilt) | runs/signoff_partitions.rst |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | not measured (no routed top); the top's tree reaches the slice pins at 302 ps on early views | runs/route_top.rst |
+| Flat setup and hold across the levels | met | not run (no routed top) | |
+| SLVT share | at most 35% per level | redirect 0.0% (final netlist) | own check |
+| Four-state reset simulation | no control output unknown | redirect pass (final netlist); top pass (synthesized) | own check |
+| Scan shift, every chain | pass | redirect 4 chains pass (final netlist) | own check |
 | Slice cells (plan about 20,000) | | 19,959 | runs/cell_counts.rst |
 | Redirect cells (plan about 19,000) | | 13,470 | runs/cell_counts.rst |
-| Top's own cells (plan about 9,000) | | 5,731 | runs/cell_counts.rst |
-| Starting utilization | slice 53%, redirect 50% | 52.8%, 52.8% | runs/place_first.rst |
-| Outline | about 3:1 | 408.9 x 136.6 um (2.99:1) | runs/place_first.rst |
-| Partition clock tree at SS (estimate) | about 280 ps, 50 ps skew, within 10 ps of each other | mean arrival slice 269 ps, redirect 273 ps; skew 30 ps on a trial slice tree | runs/cts_partitions.rst |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | not measured yet | |
-| SLVT share | at most 35% per level | 0% (LVT only) | runs/cell_counts.rst |
-| Static IR drop | 0.6% partition, 2.4% top | not run yet | |
-| DRC, LVS | clean | not run yet | |
+| Top's own cells (plan about 9,000) | | 5,736 | runs/cell_counts.rst |
+
+Outlines at the requirements' starting utilization: slice 92.2 x 86.9 um
+(53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 143.6 um (2.89:1).
 
 The redirect and the top come out well under their planned sizes, because
 they have fewer gates per flop than the plan assumed; no tracker size in the
 accepted range changes that, and nothing is added to reach them.
 
-Open items that are known: the mesh deadlock between two quads that redirect
-to each other (a separate message class on the mesh is needed; see the
+Open items that are known: the top's routing and everything after it (GDS,
+sign-off, flat clock and timing checks, hand-off views), the redirect's
+pending misses, the mesh deadlock between two quads that redirect to each
+other (a separate message class on the mesh is needed; see the
 specification, section Open items), the late change (not built yet), and the
 reference model, which checks timing exactly only where the specification
 fixes it and at transaction level elsewhere (see the verification plan).
+`make signoff` runs the whole chain, but it has not yet run through at the
+top.
 
 ## Tools
 
