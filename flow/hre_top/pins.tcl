@@ -24,10 +24,26 @@ set_io_pin_constraint -region left:$low-$high \
   -pin_names [concat [port_names ring_in_*] [port_names ring_clk] [port_names ring_rst_n]]
 set_io_pin_constraint -region right:$low-$high -pin_names [port_names ring_out_*]
 
-# Reset, test and scan in the southwest corner, next to core_clk, which
-# arrives from the chip's spine there
+# Scan ports of each slice's four chains on the south edge under it, so
+# that no chain crosses the die to its port
+foreach inst [find_insts hre_slice] {
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  set ports {}
+  for {set chain [expr {4 * $index}]} {$chain < 4 * $index + 4} {incr chain} {
+    lappend ports "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  set_io_pin_constraint -region bottom:[ord::dbu_to_microns [$box xMin]]-[ord::dbu_to_microns [$box xMax]] -pin_names $ports
+}
+
+# Reset, test and the other scan ports in the southwest corner, next to
+# core_clk, which arrives from the chip's spine there
+set other_scan {}
+for {set chain 16} {$chain < 23} {incr chain} {
+  lappend other_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
 set_io_pin_constraint -region left:0-$low \
-  -pin_names [concat [port_names core_rst_n] [port_names scan_*] [port_names test_mode]]
+  -pin_names [concat [port_names core_rst_n] $other_scan [port_names test_mode] [port_names scan_en]]
 place_pin -pin_name core_clk -layer M5 -pin_size {0.024 0.084} -location {2.412 0.042}
 
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 0.096

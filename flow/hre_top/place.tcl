@@ -58,13 +58,19 @@ proc level_placed {} {
       [expr {[$box xMin] + int(0.35 * [$box getDX])}] $channel_top
   }
 
-  # The ring node, the configuration crossing and bus and the sequencer go
-  # to the southwest region, by the ring ports and the redirect's and slice
-  # 0's configuration pins. Left to the placer, they gathered in the channel
-  # under the gap between slices 1 and 2 with the P registers and the clock
-  # tap, and global routing overflowed there (3,397, horizontal).
+  # The ring node, the configuration crossing and the sequencer go to the
+  # southwest region, by the ring ports. Left to the placer, they gathered
+  # in the channel under the gap between slices 1 and 2 with the P
+  # registers and the clock tap, and global routing overflowed there
+  # (3,397, horizontal). The configuration bus stays in the middle of the
+  # channel: moved with them, its links to slices 2 and 3 missed setup by
+  # up to 606 ps at global routing.
+  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
+  set span [ord::microns_to_dbu 20.0]
+  move_into_box u_cfg_bus [expr {$die_middle - $span}] $channel_bottom [expr {$die_middle + $span}] $channel_top
+
   set core [$block getCoreArea]
-  move_into_box {u_ring_node u_crossing u_cfg_bus u_sequencer} \
+  move_into_box {u_ring_node u_crossing u_sequencer} \
     [expr {[$core xMin] + [ord::microns_to_dbu 15.0]}] [expr {[$redirect yMin]}] \
     [expr {[$redirect xMin] - $halo}] $channel_top
 }

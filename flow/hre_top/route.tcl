@@ -15,3 +15,7 @@ set ::grt_top_layer M8
 # 0.25 the top kept 2,545 overflows on M6 there; 0.15, as in the redirect,
 # leaves 1,503 after five rounds
 set_global_routing_layer_adjustment M2-M7 0.15
+
+# Repair buffers on the long links land over a partition, further from a
+# legal site than the default search reaches (DPL-0036)
+set ::grt_placement_options {-max_displacement {4000 400}}

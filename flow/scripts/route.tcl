@@ -9,6 +9,7 @@ set ::grt_setup_margin 10
 set ::grt_utilization 72
 set ::grt_slew_margin 0
 set ::grt_top_layer $top_layer
+set ::grt_placement_options {}
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -50,7 +51,7 @@ if {$step eq "global"} {
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
   repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
-  detailed_placement
+  detailed_placement {*}$::grt_placement_options
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
   check_placement -verbose
   global_connect

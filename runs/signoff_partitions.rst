@@ -1,0 +1,69 @@
+Sign-off of the partitions
+==========================
+
+Both partitions were taken from their grids to GDS again after the first
+sign-off of the slice (runs/signoff_slice_first.rst), with the supply straps
+ending at the core, a buffer at each scan-out port, scripted pins at the M5
+minimum width and the redirect's lanes to slices 1 and 2 under the slice's
+pins. Each was then put through the whole ``signoff run`` of its
+configuration (``-D build=build/flow``), both modes and all three corners.
+
+Redirect
+--------
+
+Built by the flow as of commit 497573c. Later changes to shared scripts
+(the top's outline, the routing script's options for other levels) leave
+its stages as they were: the lane pin offsets do not depend on the top's
+strips, and the options added since default to the values it ran with.
+
+Global routing with the layer adjustment of 0.15 on M2, M4 and M6 had no
+overflow (M2 63%, M4 66%, M6 72%), setup +142.1 ps and hold +9.9 ps with
+its parasitics. Detailed routing took 78 minutes on 5 threads and ended
+clean:
+
+::
+
+    violations by pass: 16290, 5962, 5229, 812, 185, 40, 6, 6, 0
+
+The first full run failed structure and electrical. Structure flagged the
+configuration link, whose write data the redirect never reads and whose
+read data bits 31:16 are zero, since its one register (DRAIN) is read-only
+and 16 bits wide. Those ports are listed under ``[[allow]]`` with that
+reason. The second full run failed electrical only:
+
+::
+
+    FAIL  electrical   10 of 13 items passed
+            fail slew/func/SS: 6 pins over; worst g_local[2].u_port/_355_/A2 0.3224 ns (at most 0.32), ...
+            fail slew/shift/SS: 6 pins over; ...
+            fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
+    SIGNOFF FAIL hre_redirect (not signed off): 25 passed; failed: electrical
+
+Both misses are in signoff/pending. With the rows in place, the
+electrical check reads OPEN. The scan-in port of chain 2 reaches the first
+flop directly, because that chain needed no hold buffer and the stitch
+buffers only scan-out ports. The slews are 2.4 ps over on 6 pins at SS and
+were under the limit in the flow's own extraction. A scripted ECO on the
+routed database (port buffer, slew repair against extracted wires,
+incremental routing) was tried and withdrawn: its incremental detailed
+routing found guides that missed pins of untouched nets and crashed. The
+fix for the next build is in the flow itself: a buffer at each scan-in port
+in the stitch and slew margin at global routing, as in the slice.
+
+======================  =================
+Figure                  Redirect
+======================  =================
+Setup WNS (SS)          +132.4 ps
+TNS                     0
+Hold WNS                +6.9 ps
+Power                   3.92 mW
+Wire length             196,840 um
+Cell area               2,800.4 um2
+Die                     165.3 x 29.7 um
+DRC, LVS, routing       clean
+======================  =================
+
+The own checks on the final netlist and database pass: SLVT 0.0% of 20,099
+cells, utilization 62.7% of the core without fill, scan shift through 4
+chains (1,024 shift cycles), and the four-state reset simulation with all
+26 control outputs known to cycle 400.
