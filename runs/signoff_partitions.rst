@@ -39,8 +39,12 @@ reason. The second full run failed electrical only:
             fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_in[2]
     SIGNOFF FAIL hre_redirect (not signed off): 25 passed; failed: electrical
 
-Both misses are in signoff/pending. With the rows in place, the
-electrical check reads OPEN. The scan-in port of chain 2 reaches the first
+Both misses are in signoff/pending. The third full run, with the rows in
+place, ended:
+
+::
+
+    SIGNOFF OPEN hre_redirect (not signed off): 26 passed; open: electrical The scan-in port of chain 2 reaches the first
 flop directly, because that chain needed no hold buffer and the stitch
 buffers only scan-out ports. The slews are 2.4 ps over on 6 pins at SS and
 were under the limit in the flow's own extraction. A scripted ECO on the
@@ -57,6 +61,7 @@ Setup WNS (SS)          +132.4 ps
 TNS                     0
 Hold WNS                +6.9 ps
 Power                   3.92 mW
+IR drop                 0.19% (1.3 mV), limit 0.6%
 Wire length             196,840 um
 Cell area               2,800.4 um2
 Die                     165.3 x 29.7 um
@@ -65,5 +70,7 @@ DRC, LVS, routing       clean
 
 The own checks on the final netlist and database pass: SLVT 0.0% of 20,099
 cells, utilization 62.7% of the core without fill, scan shift through 4
-chains (1,024 shift cycles), and the four-state reset simulation with all
-26 control outputs known to cycle 400.
+chains (1,024 shift cycles), the four-state reset simulation with all 26
+control outputs known to cycle 400, and timing of the block alone from
+sign-off's netlist and parasitics (SS: setup +132.4 ps, hold +14.2 ps; FF:
+setup +365.0 ps, hold +6.9 ps).

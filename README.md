@@ -40,7 +40,7 @@ by the flow as of commit 398a34a (runs/signoff_partitions.rst).
 | Slice sign-off | PASS | see runs/signoff_partitions.rst | runs/signoff_partitions.rst |
 | Setup and hold after routing, redirect (SS, FF, 5% OCV) | met | +132.4 ps, +6.9 ps | runs/signoff_partitions.rst |
 | Grant loop setup, routed slice | at least 60 ps | +121.9 ps slice WNS (first build) | runs/signoff_slice_first.rst |
-| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect see record; top not run | runs/signoff_partitions.rst |
+| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.19%; top not run | runs/signoff_partitions.rst |
 | DRC, LVS, routing | clean | redirect and slice clean (slice first build: clean after the strap fix is rebuilt) | runs/signoff_partitions.rst |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | not measured (no routed top); the top's tree reaches the slice pins at 302 ps on early views | runs/route_top.rst |
 | Flat setup and hold across the levels | met | not run (no routed top) | |
