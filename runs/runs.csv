@@ -9,3 +9,10 @@ hre_slice-backend-1,cts,76.4,0.0,9.9,-,-,4378.4
 hre_slice-backend-1,grt,48.1,0.0,18.6,0,-,4618.7
 hre_redirect-backend-1,cts,134.3,0.0,9.9,-,-,2788.2
 hre_redirect-backend-1,grt,83.8,0.0,19.2,0,-,3006.5
+hre_slice-backend-2,signoff,108.6,0.0,5.4,-,12,3297.2
+hre_slice-backend-3,grt,102.7,0.0,10.0,0,-,4399.3
+hre_redirect-backend-2,grt,142.1,0.0,9.9,0,-,2815.5
+hre_redirect-backend-2,signoff,132.4,0.0,6.9,0,0,2800.4
+hre_top-early-1,grt,-,-,-,79395,-,-
+hre_top-early-5,grt,-605.8,-13974.2,-33.5,0,-,38771.8
+hre_slice-backend-3,signoff,120.8,0.0,4.2,0,0,3307.4

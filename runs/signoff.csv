@@ -21,15 +21,15 @@ hre_slice,bench_requests_per_cycle,8
 hre_slice,bench_steady_end_ns,11613.9
 hre_slice,bench_steady_start_ns,9261.9
 hre_slice,bench_transition_requests_per_cycle,5.793
-hre_slice,cell_area_um2,3306.92
+hre_slice,cell_area_um2,3307.36
 hre_slice,core_area_um2,7636.3
 hre_slice,die_area_um2,8018.65
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,3
-hre_slice,hold_slack_ns,0.00485
+hre_slice,hold_slack_ns,0.004234
 hre_slice,period_ns,1.176
-hre_slice,power_mw,16.4407
-hre_slice,setup_slack_ns,0.12185
+hre_slice,power_mw,16.4397
+hre_slice,setup_slack_ns,0.120766
 hre_slice,synth_cells,19959
 hre_slice,timed_endpoints,14234
-hre_slice,wire_length_um,145666
+hre_slice,wire_length_um,145670

@@ -74,3 +74,55 @@ chains (1,024 shift cycles), the four-state reset simulation with all 26
 control outputs known to cycle 400, and timing of the block alone from
 sign-off's netlist and parasitics (SS: setup +132.4 ps, hold +14.2 ps; FF:
 setup +365.0 ps, hold +6.9 ps).
+
+Slice
+-----
+
+Built by the flow as of commit 398a34a, whose global-route repair leaves
+20% of slew spare in the slice: the build before it failed electrical on
+56 pins over the slew limit in the grant logic (worst 358 ps against 320).
+Global routing had no overflow, setup +102.7 ps and hold +10.0 ps with its
+parasitics. Detailed routing ended clean (6,489, 928, 673, then down to 0).
+
+::
+
+    SIGNOFF PASS hre_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+======================  =================
+Figure                  Slice
+======================  =================
+Setup WNS (SS)          +120.8 ps
+TNS                     0
+Hold WNS                +4.2 ps
+Power                   16.44 mW
+IR drop                 0.28% (1.9 mV), limit 0.6%
+Wire length             145,670 um
+Cell area               3,307.4 um2
+Die                     92.2 x 86.9 um
+DRC, LVS, routing       clean
+Mutants                 26 of 30, 18 of 20 control
+======================  =================
+
+The whole slice has +120.8 ps of setup at SS, so the grant loop keeps more
+than the 60 ps that the late change needs. The grant logic's region is at
+61.6% density, under the 70% it must stay below. The hold margin of the
+block alone is 4.2 ps, and flat timing at the top reads hold inside a block
+4 to 6 ps worse, so the first flat run may show a few picoseconds of hold
+to repair.
+
+The own checks on the final netlist and database pass: SLVT 0.0% of 23,866
+cells, utilization 57.6% of the core without fill, scan shift through 4
+chains (1,013 shift cycles), the four-state reset simulation with all 17
+control outputs known to cycle 400, and timing of the block alone from
+sign-off's netlist and parasitics (SS: setup +120.8 ps, hold +23.9 ps; FF:
+setup +430.3 ps, hold +4.2 ps).
+
+Not run
+-------
+
+The checks that need the top's final layout did not run: flat core_clk
+insertion and skew, flat setup and hold across the levels, the top's scan
+shift through all 23 chains, and the hand-off views (make handoff). The
+partitions' abstracts for the top were written from their global-route
+databases for the top's early runs; views from the final databases are not
+written yet.

@@ -26,7 +26,8 @@ the partitions, and its global routing does not converge yet. The design is
 **not signed off**. Figures come from the runs named in the table. The
 redirect's databases were built by the flow as of commit 497573c, and the
 later changes to shared scripts leave its stages as they were; the slice's
-by the flow as of commit 398a34a (runs/signoff_partitions.rst).
+by the flow as of commit 398a34a (runs/signoff_partitions.rst). The slice
+signs off (**SIGNOFF PASS**); the redirect is OPEN on two listed misses.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -37,16 +38,16 @@ by the flow as of commit 398a34a (runs/signoff_partitions.rst).
 | Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 | `signoff --only mutants` at the top |
 | Mutants caught (slice) | 85% all, 70% control | 26 of 30, 18 of 20 | runs/signoff_slice_first.rst |
 | Redirect sign-off | PASS | OPEN: slew 6 pins up to 322.4 ps (limit 320), scan_in[2] without port buffer; everything else passes | runs/signoff_partitions.rst |
-| Slice sign-off | PASS | see runs/signoff_partitions.rst | runs/signoff_partitions.rst |
-| Setup and hold after routing, redirect (SS, FF, 5% OCV) | met | +132.4 ps, +6.9 ps | runs/signoff_partitions.rst |
-| Grant loop setup, routed slice | at least 60 ps | +121.9 ps slice WNS (first build) | runs/signoff_slice_first.rst |
+| Slice sign-off | PASS | **SIGNOFF PASS** (27 checks) | runs/signoff_partitions.rst |
+| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +120.8 / +4.2 ps, redirect +132.4 / +6.9 ps | runs/signoff_partitions.rst |
+| Grant loop setup, routed slice | at least 60 ps | +120.8 ps (slice WNS); grant region density 61.6% (below 70%) | runs/signoff_partitions.rst |
 | Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.19%; top not run | runs/signoff_partitions.rst |
-| DRC, LVS, routing | clean | redirect and slice clean (slice first build: clean after the strap fix is rebuilt) | runs/signoff_partitions.rst |
+| DRC, LVS, routing | clean | slice and redirect clean; top not routed | runs/signoff_partitions.rst |
 | core_clk insertion and skew, flat | 595 ps, 100 ps | not measured (no routed top); the top's tree reaches the slice pins at 302 ps on early views | runs/route_top.rst |
 | Flat setup and hold across the levels | met | not run (no routed top) | |
-| SLVT share | at most 35% per level | redirect 0.0% (final netlist) | own check |
-| Four-state reset simulation | no control output unknown | redirect pass (final netlist); top pass (synthesized) | own check |
-| Scan shift, every chain | pass | redirect 4 chains pass (final netlist) | own check |
+| SLVT share | at most 35% per level | slice 0.0%, redirect 0.0% (final netlists) | runs/signoff_partitions.rst |
+| Four-state reset simulation | no control output unknown | slice, redirect pass (final netlists); top pass (synthesized) | runs/signoff_partitions.rst |
+| Scan shift, every chain | pass | slice and redirect, 4 chains each (final netlists); top not run | runs/signoff_partitions.rst |
 | Slice cells (plan about 20,000) | | 19,959 | runs/cell_counts.rst |
 | Redirect cells (plan about 19,000) | | 13,470 | runs/cell_counts.rst |
 | Top's own cells (plan about 9,000) | | 5,736 | runs/cell_counts.rst |
