@@ -11,9 +11,11 @@ top `hre_top`, with 12 SRAMs.
 
 ![hre_top placed](runs/hre_top_placed.png)
 
-The top after placement: the four slices along the north edge, the redirect
-centred on the south, the top's own logic (mesh egress FIFOs in green, mesh
-ingress in yellow) around it.
+The top after placement, on early views of the partitions: the four slices
+along the north edge, the redirect centred on the south, the mesh egress
+FIFOs (green) in the south strip, and the mesh ingress registers (yellow)
+in the channel under the pins of the slices that they feed. The routed
+partitions are in runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
