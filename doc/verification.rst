@@ -319,6 +319,40 @@ The documents leave these open, and the bench takes them as follows.
   new epoch's bit is inside for the whole access; it is counted accepted
   only when none has been inside for 16 cycles before it.
 
+Checks on the netlists and layouts
+----------------------------------
+
+Sign-off judges most of the layout. The project's own scripts cover what it
+leaves out, and ``make checks`` runs them on the final outputs of every
+level. Each one has a bad input under tests/cases/checks that it must fail
+on, and ``make checks-cases`` runs them; a case passes only when the check
+exits with an error and prints its own failure line, so a crash doesn't
+count as a caught fault.
+
+=====================  ===============================================  ===========================
+Check                  What it does                                     Bad input
+=====================  ===============================================  ===========================
+scan_shift.py          shifts a pattern through every chain of a        a chain with one SI cut
+                       level's final netlist (Verilator, kit cells)
+xprop_sim.py           four-state Icarus run of a gate-level netlist    a valid flop without reset
+                       from both resets at their minimum length; every
+                       control output must be known from 10 cycles
+                       after release to cycle 400
+timing_flat.tcl        setup and hold at SS and FF over the three       a period the path can't meet
+                       levels' final netlists with every partition's
+                       SPEF under its instance
+clock_flat.tcl         core_clk insertion (595 ps) and skew (100 ps)    a skewed three-flop tree
+                       flat over the levels, at every corner
+utilization.tcl        core utilization of each final database, and     the grant cells piled up
+                       the grant logic's density (below 70%)
+slvt_share.py          SLVT share of each level (at most 35%)           40% SLVT cells
+=====================  ===============================================  ===========================
+
+The partitions' final outputs pass every check that runs on one level
+(runs/signoff_partitions.rst). The flat checks and the top's scan and
+four-state runs on its final netlist wait for the top's layout; the top's
+synthesized netlist passes the four-state run.
+
 Results on the current RTL
 --------------------------
 
