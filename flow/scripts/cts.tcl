@@ -23,6 +23,7 @@ foreach inst [find_insts fakeram7_*] {
 set cts_nets {}
 set repair_utilization 70
 set leaf_delay_at_loads 0
+set ::hold_margin 10
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl
 }
@@ -221,13 +222,13 @@ if {[info exists insertion_target]} {
 estimate_parasitics -placement
 report_clock_skew
 
-# Timing repair against the built tree. Hold gets 10 ps of margin because
-# flat timing at the top reads hold inside a block 4 to 6 ps worse than the
-# block alone.
+# Timing repair against the built tree. Hold gets a margin (::hold_margin,
+# 10 ps unless the level sets more) because flat timing at the top reads
+# hold inside a block 4 to 6 ps worse than the block alone.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -max_utilization [expr {$repair_utilization + 5}]
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30 -max_utilization [expr {$repair_utilization + 5}]
 detailed_placement
 check_placement -verbose
 global_connect

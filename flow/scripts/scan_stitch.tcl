@@ -80,11 +80,24 @@ proc column_order {flops} {
 proc stitch {chain scan_in scan_out} {
   set block [ord::get_db_block]
   set port [$block findBTerm $scan_in]
-  set previous [$port getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block $scan_in]
-    $port connect $previous
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $scan_in]
+    $port connect $port_net
   }
+
+  # The scan-in port drives a buffer beside the chain's first flop, so that
+  # the port sees one buffer's load and the shift path into the chain has a
+  # cell that hold repair can size (without it one chain's first flop was
+  # driven straight from its port)
+  set name [regsub -all {[^A-Za-z0-9]+} $scan_in _]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] ${name}buffer]
+  [$buffer findITerm A] connect $port_net
+  set previous [odb::dbNet_create $block ${name}net]
+  [$buffer findITerm Y] connect $previous
+  $buffer setLocation {*}[[lindex $chain 0] getLocation]
+  $buffer setPlacementStatus PLACED
+
   foreach flop $chain {
     set si [$flop findITerm SI]
     if {[$si getNet] ne "NULL"} {
