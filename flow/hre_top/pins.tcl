@@ -6,14 +6,23 @@ set die_height [ord::dbu_to_microns [$die yMax]]
 
 # Tag ports on the north edge above their slice, mesh ports on the south
 # edge under slice k
+set ::ingress_share 0.6
 foreach inst [find_insts hre_slice] {
   regexp {(\d+)$} [$inst getName] -> index
   set box [$inst getBBox]
   set left [ord::dbu_to_microns [$box xMin]]
   set right [ord::dbu_to_microns [$box xMax]]
   set_io_pin_constraint -region top:$left-$right -pin_names [port_names tag${index}_*]
-  set mesh [concat [port_names mesh_in${index}_*] [port_names mesh_out${index}_*]]
-  set_io_pin_constraint -region bottom:$left-$right -pin_names $mesh
+  if {$index in {1 2}} {
+    # The P registers of slices 1 and 2 sit in the channel under the west
+    # part of their slice (place.tcl), and their input ports under them
+    set ingress_right [expr {$left + $::ingress_share * ($right - $left)}]
+    set_io_pin_constraint -region bottom:$left-$ingress_right -pin_names [port_names mesh_in${index}_*]
+    set_io_pin_constraint -region bottom:$left-$right -pin_names [port_names mesh_out${index}_*]
+  } else {
+    set mesh [concat [port_names mesh_in${index}_*] [port_names mesh_out${index}_*]]
+    set_io_pin_constraint -region bottom:$left-$right -pin_names $mesh
+  }
 }
 
 # Ring in on the west edge with its clock and reset, ring out on the east

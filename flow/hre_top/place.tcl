@@ -12,65 +12,231 @@ set scan_chains {core_clk {20 21} ring_clk {22}}
 # edge, the P registers' outputs crossed the redirect on M7 into the few um
 # of the slice's mesh pins, and global routing overflowed there (7,000,
 # vertical). Placement regions this small made the placer diverge
-# (GPL-0304), so the cells are laid out in rows at half density and the
-# detailed placer legalizes them.
-proc move_into_box {modules x1 y1 x2 y2} {
-  set block [ord::get_db_block]
-  set row [ord::microns_to_dbu 0.27]
-  set x $x1
-  set y $y1
-  set count 0
-  foreach inst [$block getInsts] {
-    set member 0
-    foreach module $modules {
-      if {[string match $module/* [$inst getName]]} {
-        set member 1
-      }
-    }
-    if {!$member} {
+# (GPL-0304), so the cells are placed here by script and the detailed
+# placer legalizes them.
+#
+# Laid out in netlist order, the cells of one bit were scattered over the
+# box, and their own nets filled the channel's horizontal tracks (M6
+# overflowed by 1,841 at global routing, nine tenths of it on the P
+# registers' and the configuration bus's own nets). The cells are ordered
+# by their connections instead: each cell's position is the mean of its
+# nets' other pins, with the pins outside the box fixed, repeated until it
+# settles, and the cells are then packed into rows near those positions.
+
+# Signal nets of a cell that count in its position: no clock, supply or
+# net with more than 24 pins
+proc placement_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
       continue
     }
-    set width [[$inst getMaster] getWidth]
-    if {$x + 2 * $width > $x2} {
-      set x $x1
-      set y [expr {$y + $row}]
-      if {$y + $row > $y2} {
-        set y $y1
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 24} {
+      continue
+    }
+    lappend nets $net
+  }
+  return [lsort -unique $nets]
+}
+
+proc place_ordered {modules x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach inst [$block getInsts] {
+    foreach module $modules {
+      if {[string match $module/* [$inst getName]]} {
+        lappend cells $inst
+        break
       }
     }
-    $inst setLocation $x $y
-    set x [expr {$x + 2 * $width}]
-    incr count
   }
-  puts "Moved $count cells of $modules"
+
+  # The port buffers on the modules' nets go with them
+  set buffers {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[regexp {^(input|output)[0-9]+$} [[$other getInst] getName]]} {
+          lappend buffers [$other getInst]
+        }
+      }
+    }
+  }
+  lappend cells {*}[lsort -unique $buffers]
+
+  # Start at the box's centre; pins outside the box stay where they are
+  set cx [expr {($x1 + $x2) / 2.0}]
+  set cy [expr {($y1 + $y2) / 2.0}]
+  foreach inst $cells {
+    set px($inst) $cx
+    set py($inst) $cy
+    set moving($inst) 1
+  }
+  set all_nets {}
+  foreach inst $cells {
+    set nets($inst) [placement_nets $inst]
+    lappend all_nets {*}$nets($inst)
+  }
+  foreach net [lsort -unique $all_nets] {
+    set fixed_x 0.0
+    set fixed_y 0.0
+    set fixed 0
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[info exists moving($inst)]} {
+        lappend members $inst
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          set box [$inst getBBox]
+          set x [expr {([$box xMin] + [$box xMax]) / 2}]
+          set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set fixed_x [expr {$fixed_x + $x}]
+        set fixed_y [expr {$fixed_y + $y}]
+        incr fixed
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} {
+        set fixed_x [expr {$fixed_x + $x}]
+        set fixed_y [expr {$fixed_y + $y}]
+        incr fixed
+      }
+    }
+    set net_fixed($net) [list $fixed $fixed_x $fixed_y]
+    set net_members($net) $members
+  }
+
+  # Each cell to the mean of its nets' other pins, clamped to the box
+  for {set round 0} {$round < 40} {incr round} {
+    foreach inst $cells {
+      set sx 0.0
+      set sy 0.0
+      set count 0
+      foreach net $nets($inst) {
+        lassign $net_fixed($net) fixed fixed_x fixed_y
+        set sx [expr {$sx + $fixed_x}]
+        set sy [expr {$sy + $fixed_y}]
+        set count [expr {$count + $fixed}]
+        foreach other $net_members($net) {
+          if {$other ne $inst} {
+            set sx [expr {$sx + $px($other)}]
+            set sy [expr {$sy + $py($other)}]
+            incr count
+          }
+        }
+      }
+      if {$count} {
+        set px($inst) [expr {min($x2, max($x1, 0.5 * $px($inst) + 0.5 * $sx / $count))}]
+        set py($inst) [expr {min($y2, max($y1, 0.5 * $py($inst) + 0.5 * $sy / $count))}]
+      }
+    }
+  }
+
+  # Spread evenly over the box, keeping the order: clamped to the box,
+  # many cells settled on its edges
+  foreach axis {x y} low [list $x1 $y1] high [list $x2 $y2] {
+    set ranked {}
+    foreach inst $cells {
+      lappend ranked [list $inst [set p${axis}($inst)]]
+    }
+    set rank 0
+    set count [llength $cells]
+    foreach entry [lsort -real -index 1 $ranked] {
+      set p${axis}([lindex $entry 0]) [expr {$low + ($rank + 0.5) / $count * ($high - $low)}]
+      incr rank
+    }
+  }
+
+  # Pack into the box's rows west to east, each cell on the row that takes
+  # it nearest its position
+  set site [ord::microns_to_dbu 0.054]
+  set row_height [ord::microns_to_dbu 0.27]
+  set rows {}
+  set ends {}
+  for {set y $y1} {$y + $row_height <= $y2} {incr y $row_height} {
+    lappend rows $y
+    lappend ends $x1
+  }
+  set order {}
+  foreach inst $cells {
+    lappend order [list $inst $px($inst)]
+  }
+  foreach entry [lsort -real -index 1 $order] {
+    set inst [lindex $entry 0]
+    set width [[$inst getMaster] getWidth]
+    set best -1
+    set best_cost 0
+    for {set index 0} {$index < [llength $rows]} {incr index} {
+      set x [expr {max($px($inst), [lindex $ends $index])}]
+      set cost [expr {($x - $px($inst)) + abs([lindex $rows $index] - $py($inst))}]
+      if {$x + $width > $x2} {
+        set cost [expr {$cost + 1e9}]
+      }
+      if {$best < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+    }
+    set x [expr {max($px($inst), [lindex $ends $best])}]
+    set x [expr {int(ceil(double($x) / $site)) * $site}]
+    $inst setLocation $x [lindex $rows $best]
+    # Half density: a cell's width of room after each cell
+    lset ends $best [expr {$x + 2 * $width}]
+  }
+  puts "Placed [llength $cells] cells of $modules by their connections"
 }
 
 proc level_placed {} {
+  global flow_dir level
   set block [ord::get_db_block]
   set redirect [[lindex [find_insts hre_redirect] 0] getBBox]
   set slice [[lindex [find_insts hre_slice] 0] getBBox]
   set halo [ord::microns_to_dbu 2.2]
   set channel_bottom [expr {[$redirect yMax] + $halo}]
   set channel_top [expr {[$slice yMin] - $halo}]
+
+  # Boxes: the P registers of slices 1 and 2 under the west part of their
+  # slice (::ingress_share of its width, where pins.tcl puts their mesh
+  # input ports); the configuration bus under slice 1's configuration pins,
+  # west of slice 2's P registers; the ring node, the crossing and the
+  # sequencer in the southwest region, by the ring ports. Left to the
+  # placer, these gathered in the channel under the gap between slices 1
+  # and 2 with the P registers and the clock tap, and global routing
+  # overflowed there (3,397, horizontal). The configuration bus in the
+  # southwest region missed setup to slices 2 and 3 by up to 606 ps at
+  # global routing.
+  set boxes {}
   foreach index {1 2} {
     set box [[$block findInst u_slice$index] getBBox]
-    move_into_box u_ingress$index [$box xMin] $channel_bottom \
-      [expr {[$box xMin] + int(0.35 * [$box getDX])}] $channel_top
+    lappend boxes u_ingress$index [list [$box xMin] $channel_bottom \
+      [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] $channel_top]
   }
-
-  # The ring node, the configuration crossing and the sequencer go to the
-  # southwest region, by the ring ports. Left to the placer, they gathered
-  # in the channel under the gap between slices 1 and 2 with the P
-  # registers and the clock tap, and global routing overflowed there
-  # (3,397, horizontal). The configuration bus stays in the middle of the
-  # channel: moved with them, its links to slices 2 and 3 missed setup by
-  # up to 606 ps at global routing.
-  set die_middle [expr {[[$block getDieArea] xMax] / 2}]
-  set span [ord::microns_to_dbu 20.0]
-  move_into_box u_cfg_bus [expr {$die_middle - $span}] $channel_bottom [expr {$die_middle + $span}] $channel_top
-
+  set slice1 [[$block findInst u_slice1] getBBox]
+  lappend boxes u_cfg_bus [list [expr {[$slice1 xMax] - [ord::microns_to_dbu 22.0]}] $channel_bottom \
+    [$slice1 xMax] $channel_top]
+  # The southwest region's east part carries slice 0's lanes from the
+  # redirect's west edge to the slice's pins, so these modules keep to a
+  # column 35 um wide by the west edge (at the redirect's edge they
+  # crowded those lanes, 1,748 overflows on M6)
   set core [$block getCoreArea]
-  move_into_box {u_ring_node u_crossing u_sequencer} \
-    [expr {[$core xMin] + [ord::microns_to_dbu 15.0]}] [expr {[$redirect yMin]}] \
-    [expr {[$redirect xMin] - $halo}] $channel_top
+  set west [expr {[$core xMin] + [ord::microns_to_dbu 15.0]}]
+  lappend boxes {u_ring_node u_crossing u_sequencer} [list \
+    $west [$redirect yMin] [expr {$west + [ord::microns_to_dbu 35.0]}] $channel_top]
+
+  # Twice: the ports follow the first ordering, the second follows them
+  foreach pass {1 2} {
+    foreach {modules box} $boxes {
+      place_ordered $modules {*}$box
+    }
+    source $flow_dir/$level/pins.tcl
+  }
 }
