@@ -59,3 +59,49 @@ the double-width wires costs about 35 ps of buffer delay. With one every
 partitions' mean register arrival (pin plus 270 ps), 582 ps. That leaves
 little of the 595 ps flat insertion limit, which is checked on the final
 layout.
+
+Placement by connection and a wider channel
+-------------------------------------------
+
+Run hre_top-early-6, from commit 98cd64d, against the same early views of
+the partitions. Global routing of the top's clock-tree database
+(four-thread session, five congestion rounds) had left 2,222 overflows,
+1,841 of them on M6, in two places: the channel at x 200 to 240 um and the
+corner of the channel and the redirect's west edge at x 120 to 140 um. By
+the congestion report's net lists, nine tenths of the overflowing nets were
+the P registers' (u_ingress1, u_ingress2) and the configuration bus's own
+nets. Those modules had been laid out in their boxes in netlist order, so
+each bit's cells lay anywhere in a box 5.3 um tall, and their wiring ran
+along the channel.
+
+The cells of each moved module are now placed by their connections (the
+mean of each net's other pins, with the pins outside the box fixed, spread
+evenly over the box in that order), the mesh input ports of slices 1 and 2
+sit under their P registers, and the boxes no longer overlap. Each figure
+below is the placed database routed globally with five rounds, except
+where stated:
+
+=================================================================  ==========
+Change                                                             Overflow
+=================================================================  ==========
+placement in netlist order (clock-tree database)                   2,222
+the same placement, no clock tree                                  2,052
+ordered placement, ring modules against the redirect's west edge   1,930
+ring modules in a 35 um column by the west edge, P register boxes  1,577
+60% of the slice's width (after 22 more rounds: 0)
+channel 9.72 to 11.34 um                                           0
+the same after the clock tree and its 2,701 hold buffers           0
+=================================================================  ==========
+
+With the clock tree, global routing of the stage took 5 minutes. Its
+first timing at SS was -188.2 ps, from the configuration bus (under slice
+1's configuration pins) to the sequencer's status registers in the west
+column; repair at global routing left +23.3 ps of setup and +9.8 ps of
+hold, on 16,612 cells.
+
+The top's hold repair inserts about 2,700 buffers (1,505 endpoints after
+the tree). Most are on the mesh input ports' paths into the P registers:
+at FF the clock reaches those registers up to 64 ps after the mean of the
+top's registers, from which the ports' input delay counts, because their
+branches run further on wire, whose delay falls less than the buffers'
+from SS to FF, while the tree is balanced at SS.
