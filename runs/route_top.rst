@@ -65,7 +65,7 @@ Placement by connection and a wider channel
 
 Run hre_top-early-6, from commit 98cd64d, against the same early views of
 the partitions. Global routing of the top's clock-tree database
-(four-thread session, five congestion rounds) had left 2,222 overflows,
+(five congestion rounds) had left 2,222 overflows,
 1,841 of them on M6, in two places: the channel at x 200 to 240 um and the
 corner of the channel and the redirect's west edge at x 120 to 140 um. By
 the congestion report's net lists, nine tenths of the overflowing nets were
