@@ -5,6 +5,3 @@ set ::grt_setup_margin 75
 # Slews in the grant logic rose past the 320 ps limit once routed (56 pins,
 # worst 358 ps at SS), so repair at global routing leaves a fifth spare
 set ::grt_slew_margin 20
-
-# Hold margin of the repair at global routing, as after the tree
-set ::hold_margin 20
