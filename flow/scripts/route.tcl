@@ -67,8 +67,10 @@ if {$step eq "detail"} {
   read_clocked_constraints
   routing_layers
 
+  # The violations go to a report every fourth round too, so that a run
+  # that stalls shows where
   detailed_route -output_drc $reports/route_drc.rpt -output_maze $reports/route_maze.log \
-    -droute_end_iter 64 -verbose 1
+    -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
 
   # The kit's technology LEF has no antenna rules, so this finds nothing
   # today. It is kept so that a rule added to the LEF is repaired here.
