@@ -175,3 +175,11 @@ set repair_utilization 90
 
 # The top's register tree feeds many clock gates from its leaves
 set leaf_delay_at_loads 1
+
+# Hold repair may add buffers up to 60% of the top's cells. On the
+# partitions' final views the top's registers meet 3,074 hold misses after
+# the tree (most on the partitions' outputs into the top's registers, whose
+# clock arrives later at FF than the partitions' launch clocks), and repair
+# stopped at 30% (RSZ-0060, 4,104 buffers, worst +7.4 ps of the 10 ps
+# margin)
+set ::hold_buffer_percent 60

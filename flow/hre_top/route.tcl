@@ -19,3 +19,6 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # Repair buffers on the long links land over a partition, further from a
 # legal site than the default search reaches (DPL-0036)
 set ::grt_placement_options {-max_displacement {4000 400}}
+
+# Hold repair's buffer limit, as after the tree
+set ::hold_buffer_percent 60

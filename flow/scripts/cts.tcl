@@ -24,6 +24,7 @@ set cts_nets {}
 set repair_utilization 70
 set leaf_delay_at_loads 0
 set ::hold_margin 10
+set ::hold_buffer_percent 30
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl
 }
@@ -228,7 +229,7 @@ report_clock_skew
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30 -max_utilization [expr {$repair_utilization + 5}]
+repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$repair_utilization + 5}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -9,6 +9,7 @@ set ::grt_setup_margin 10
 set ::grt_utilization 72
 set ::grt_slew_margin 0
 set ::hold_margin 10
+set ::hold_buffer_percent 30
 set ::grt_top_layer $top_layer
 set ::grt_placement_options {}
 
@@ -50,7 +51,7 @@ if {$step eq "global"} {
   # Repair against the routed estimate; moved cells are routed again
   repair_design -slew_margin $::grt_slew_margin
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 30 -max_utilization [expr {$::grt_utilization + 3}]
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
   detailed_placement {*}$::grt_placement_options
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
