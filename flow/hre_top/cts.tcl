@@ -126,9 +126,26 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
 set cts_nets [join $cts_nets]
 
 # After the tree: the partition pins balanced to the latest, then the top's
-# registers brought to the partitions' registers, which sit the partitions'
-# own insertion target after their pins
-set partition_insertion 270.0
+# registers brought to the partitions' registers, which sit the mean
+# register arrival of the partitions' routed views (their abstract stage
+# measures it at SS) after their pins. The partitions' own tree target
+# (270 ps, on placement parasitics) had put the top's registers 35 ps after
+# the routed slice's (233 ps), and on the final views repair then met
+# 3,075 hold misses, most from the redirect's outputs into the top's
+# registers.
+set partition_means {}
+foreach block $blocks {
+  set figure_file $::env(FLOW_BUILD)/$block/abstract/${block}_slow_clock.txt
+  set figure [open $figure_file]
+  set text [read $figure]
+  close $figure
+  if {![regexp {core_clk_register_mean_ps ([0-9.]+)} $text -> value]} {
+    error "no register arrival in $figure_file"
+  }
+  lappend partition_means $value
+  puts "Partition $block: mean register arrival $value ps after its pin at SS"
+}
+set partition_insertion [expr {[tcl::mathop::+ {*}$partition_means] / [llength $partition_means]}]
 proc level_tree_done {} {
   global partition_pins register_root partition_insertion delay_step
   estimate_parasitics -placement

@@ -34,6 +34,26 @@ if {$stage ne "placed"} {
 
 set out $work/abstract
 file mkdir $out
+
+# Mean core_clk arrival at the partition's own registers (SRAMs left out)
+# at this corner, from its clock pin, for the top's tree to align its own
+# registers with. The top had assumed the partitions' tree target (270 ps
+# at SS, on placement parasitics); the routed slice measured 233 ps.
+if {$stage in {routed final}} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "no core_clk register found for the clock figure"
+  }
+  set figure [open $out/${level}_${corner}_clock.txt w]
+  puts $figure [format "core_clk_register_mean_ps %.1f" [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+  puts $figure "core_clk_registers [llength $arrivals]"
+  close $figure
+}
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$level.lef
