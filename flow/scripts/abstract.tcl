@@ -19,7 +19,14 @@ open_stage $stage.odb
 # of every sink, which a top can't drive.
 set ::hre_abstract_view 1
 if {$stage in {routed final}} {
+  # The extraction reaches the timer only through a SPEF: without
+  # write_spef and read_spef the views had no wire delay (the slice's
+  # registers read 169 ps after its clock pin at SS, against sign-off's
+  # 233 ps)
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  file mkdir $work/abstract
+  write_spef $work/abstract/${level}_$corner.spef
+  read_spef $work/abstract/${level}_$corner.spef
 } else {
   source $::env(SET_RC_TCL)
   estimate_parasitics -placement
@@ -38,7 +45,7 @@ file mkdir $out
 # Mean core_clk arrival at the partition's own registers (SRAMs left out)
 # at this corner, from its clock pin, for the top's tree to align its own
 # registers with. The top had assumed the partitions' tree target (270 ps
-# at SS, on placement parasitics); the routed slice measured 233 ps.
+# at SS, on placement parasitics).
 if {$stage in {routed final}} {
   set arrivals {}
   foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {

@@ -88,6 +88,13 @@ if {$step eq "detail"} {
 
   # The database goes out before extraction, which drops the router's patches
   write_db $work/routed.odb
+
+  # The extraction reaches the timer only through a SPEF, read for each
+  # corner
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports/routed.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/routed.spef
+  }
   stage_report routed
 }
