@@ -117,6 +117,66 @@ control outputs known to cycle 400, and timing of the block alone from
 sign-off's netlist and parasitics (SS: setup +120.8 ps, hold +23.9 ps; FF:
 setup +430.3 ps, hold +4.2 ps).
 
+Second build of both partitions
+------------------------------
+
+Both partitions were built again by the flow as of commit 31a098f
+(floorplan to GDS for the redirect, global placement to GDS for the slice,
+since the redirect's floorplan reads the top's outline file), to take the
+fixes for the redirect's two misses into the flow: the scan stitch now puts
+a buffer beside the first flop of every chain, fed from the scan-in port,
+and the redirect's repair at global routing leaves a fifth of the slew
+limit spare, as the slice's does. Each was then put through the whole
+``signoff run``, with no pending row.
+
+A first attempt raised the hold margin of both partitions' repair from 10
+to 20 ps, against the flat-timing risk below; the redirect's repair after
+the tree then stopped at its buffer limit (RSZ-0060, 4,741 buffers,
+5,087 endpoints) and the slice's took 6,308 buffers against 2,917. Both
+went back to 10 ps (commit 31a098f).
+
+Detailed routing, violations by pass (six threads each, side by side):
+
+::
+
+    hre_slice     6336, 1044, 738, 14, 1, 1, 0                    42 minutes
+    hre_redirect  16019, 5602, 5106, 810, 273, 83, 33, 23, 23, 0   76 minutes
+
+======================  ===================  ===================
+Figure                  hre_slice            hre_redirect
+======================  ===================  ===================
+Verdict                 **SIGNOFF PASS**     **SIGNOFF PASS**
+Checks passed           28                   27
+Setup WNS (SS)          +121.2 ps            +120.3 ps
+TNS                     0                    0
+Hold WNS (FF)           +3.9 ps              +6.5 ps
+Power                   16.44 mW             3.92 mW
+IR drop                 0.28%                0.18%
+Placed cells            23,863               20,013
+Utilization             57.6%                62.5%
+Register clock arrival  233 ps               248 ps
+(SS, sign-off)
+DRC, LVS, routing       clean                clean
+Mutants                 26 of 30, 18 of 20   28 of 30, 20 of 20
+======================  ===================  ===================
+
+The redirect's two misses are gone: no pin over the slew limit, and every
+port meets a buffer.
+
+Two faults in the flow's own timing came out of this build. The abstract
+stage and the routed stage's report ran the extraction but never gave its
+result to the timer, which needs a SPEF written and read back: the
+partitions' timing views had no wire delay, and the routed report showed
+setup +280 ps and hold -10.7 ps for the slice where sign-off reads
++121.2 ps and +3.9 ps. Both stages now write and read the SPEF (commit
+950bba6; the databases are unchanged, so the partitions' later stages
+were not run again). With wire delay, the abstract stage measures the mean
+register arrival after the clock pin at SS as 214.9 ps (slice) and
+260.1 ps (redirect); the trees were built to 270 ps each on placement
+parasitics. The 45 ps between the two partitions is more than the 10 ps
+the plan allows between them, and lands on the lanes between slices and
+redirect, which only flat timing sees.
+
 Not run
 -------
 
