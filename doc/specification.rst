@@ -323,7 +323,7 @@ scan ports of both partitions            registered  470 ps       470 ps
 =======================================  ==========  ===========  ============
 
 The tag ports of a slice pass straight through the top to the slice's north
-edge. The top adds only its port buffer and a few um of wire, which we allow
+edge. The top adds only its port buffer and a few um of wire, which are allowed
 40 ps at the slow corner, so the slice takes the top's 420 ps budget plus
 40 ps. That leaves 681 ps inside the slice (1,176 ps less 460 ps and the
 35 ps uncertainty) from a tag input to its intake register, and from a

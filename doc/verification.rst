@@ -381,7 +381,7 @@ mutant in all four slices. Its survivor in the tracker compare of port 0
 (one set bit of entry 10 held at one) is caught by the same-port tracker
 probes of the ``review`` run, which bring the draw to 26 of 30 over all
 modules and 18 of 20 in control logic. Three of its other survivors are
-in the table below. We ran every run with and without each of them: with
+in the table below. Every run was made with and without each of them: with
 the first two, every port of the quad carries the same values in every
 cycle, and with the third only a header whose valid is low differs.
 

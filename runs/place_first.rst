@@ -1,7 +1,7 @@
 Placement of the three levels
 =============================
 
-All three levels go through our own floorplan, power grid and placement
+All three levels go through the project's own floorplan, power grid and placement
 stages (``make flow-place``, with ``ABSTRACT_STAGE=placed`` for the top's
 views of the partitions), LVT only. Timing is at SS with the functional SDC
 of each level (``scan_en`` and ``test_mode`` at 0): 35 ps setup and 8 ps
