@@ -125,15 +125,18 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
 # brackets in the names of generate loops get a second escape.
 set cts_nets [join $cts_nets]
 
-# After the tree: the partition pins balanced to the latest, then the top's
-# registers brought to the partitions' registers, which sit the mean
-# register arrival of the partitions' routed views (their abstract stage
-# measures it at SS) after their pins. The partitions' own tree target
-# (270 ps, on placement parasitics) had put the top's registers 35 ps after
-# the routed slice's (233 ps), and on the final views repair then met
-# 3,075 hold misses, most from the redirect's outputs into the top's
-# registers.
-set partition_means {}
+# After the tree: the partitions' registers balanced to the latest, each
+# partition's pin getting delay until the pin's arrival plus the mean
+# register arrival inside the partition matches; then the top's registers
+# brought to the same time. The mean inside a partition comes from its
+# routed view (the abstract stage measures it at SS): 214.9 ps in the slice
+# and 260.1 ps in the redirect, where their trees were built to 270 ps on
+# placement parasitics. With 270 ps assumed, the top's registers came
+# 35 ps after the slice's, and on the final views hold repair met 3,075
+# misses, most from the redirect's outputs into the top's registers; with
+# the pins balanced alone, the redirect's registers came 45 ps after the
+# slices', which only flat timing sees.
+set partition_insertion {}
 foreach block $blocks {
   set figure_file $::env(FLOW_BUILD)/$block/abstract/${block}_slow_clock.txt
   set figure [open $figure_file]
@@ -142,14 +145,25 @@ foreach block $blocks {
   if {![regexp {core_clk_register_mean_ps ([0-9.]+)} $text -> value]} {
     error "no register arrival in $figure_file"
   }
-  lappend partition_means $value
+  dict set partition_insertion $block $value
   puts "Partition $block: mean register arrival $value ps after its pin at SS"
 }
-set partition_insertion [expr {[tcl::mathop::+ {*}$partition_means] / [llength $partition_means]}]
+
+# Mean register arrival behind each partition pin
+proc partition_register_arrivals {} {
+  global partition_pins partition_insertion
+  set arrivals {}
+  foreach pin $partition_pins {
+    set master [[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getMaster]
+    lappend arrivals [expr {[get_property [get_pins $pin] arrival_max_rise] + [dict get $partition_insertion [$master getName]]}]
+  }
+  return $arrivals
+}
+
 proc level_tree_done {} {
-  global partition_pins register_root partition_insertion delay_step
+  global partition_pins register_root delay_step
   estimate_parasitics -placement
-  set arrivals [lmap pin $partition_pins {get_property [get_pins $pin] arrival_max_rise}]
+  set arrivals [partition_register_arrivals]
   set latest [tcl::mathfunc::max {*}$arrivals]
   foreach pin $partition_pins arrival $arrivals {
     set count [expr {round(($latest - $arrival) / $delay_step)}]
@@ -158,13 +172,14 @@ proc level_tree_done {} {
         -location [list [pin_x $pin] [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getBBox] yMin]] - 1.0}]] \
         -buffer_name clk_pin_delay -net_name clknet_pin_delay
     }
-    puts "Partition pin $pin: [format %.1f $arrival] ps, $count delay buffers"
+    puts "Partition pin $pin: registers at [format %.1f $arrival] ps, $count delay buffers"
   }
   detailed_placement
 
   estimate_parasitics -placement
-  set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $partition_pins {get_property [get_pins $pin] arrival_max_rise}]] / [llength $partition_pins]}]
-  set target [expr {$pin_mean + $partition_insertion}]
+  set arrivals [partition_register_arrivals]
+  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts "Partition registers after balancing: [join [lmap value $arrivals {format %.1f $value}] {, }] ps"
   for {set count 0} {$count < 16} {incr count} {
     estimate_parasitics -placement
     set own {}
