@@ -125,10 +125,9 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
 # brackets in the names of generate loops get a second escape.
 set cts_nets [join $cts_nets]
 
-# After the tree: the partitions' registers balanced to the latest, each
-# partition's pin getting delay until the pin's arrival plus the mean
-# register arrival inside the partition matches; then the top's registers
-# brought to the same time. The mean inside a partition comes from its
+# After the tree: the partitions' registers and the top's own balanced to
+# the latest of them, each partition's pin getting delay until the pin's
+# arrival plus the mean register arrival inside the partition matches. The mean inside a partition comes from its
 # routed view (the abstract stage measures it at SS): 214.9 ps in the slice
 # and 260.1 ps in the redirect, where their trees were built to 270 ps on
 # placement parasitics. With 270 ps assumed, the top's registers came
@@ -160,14 +159,34 @@ proc partition_register_arrivals {} {
   return $arrivals
 }
 
+# Mean clock arrival at the top's own registers
+proc top_register_mean {} {
+  set own {}
+  foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      lappend own [get_property $pin arrival_max_rise]
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+}
+
+# The target is the latest of the partitions' registers and the top's own.
+# Delay goes in one buffer at a time and is measured again: the first
+# buffer in front of a partition's clock pin drives the pin's load and
+# costs far more than the step (48 ps in front of the redirect's).
 proc level_tree_done {} {
   global partition_pins register_root delay_step
   estimate_parasitics -placement
-  set arrivals [partition_register_arrivals]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  foreach pin $partition_pins arrival $arrivals {
-    set count [expr {round(($latest - $arrival) / $delay_step)}]
-    for {set index 0} {$index < $count} {incr index} {
+  set target [tcl::mathfunc::max {*}[partition_register_arrivals] [top_register_mean]]
+  puts "Register target [format %.1f $target] ps"
+  for {set index 0} {$index < [llength $partition_pins]} {incr index} {
+    set pin [lindex $partition_pins $index]
+    for {set count 0} {$count < 8} {incr count} {
+      estimate_parasitics -placement
+      set arrival [lindex [partition_register_arrivals] $index]
+      if {$arrival > $target - $delay_step / 2} {
+        break
+      }
       insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L \
         -location [list [pin_x $pin] [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getBBox] yMin]] - 1.0}]] \
         -buffer_name clk_pin_delay -net_name clknet_pin_delay
@@ -176,19 +195,9 @@ proc level_tree_done {} {
   }
   detailed_placement
 
-  estimate_parasitics -placement
-  set arrivals [partition_register_arrivals]
-  set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  puts "Partition registers after balancing: [join [lmap value $arrivals {format %.1f $value}] {, }] ps"
   for {set count 0} {$count < 16} {incr count} {
     estimate_parasitics -placement
-    set own {}
-    foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
-      if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend own [get_property $pin arrival_max_rise]
-      }
-    }
-    set mean [expr {[tcl::mathop::+ {*}$own] / [llength $own]}]
+    set mean [top_register_mean]
     if {$mean > $target - $delay_step / 2} {
       break
     }
@@ -199,6 +208,8 @@ proc level_tree_done {} {
   }
   puts "Top registers: mean [format %.1f $mean] ps against [format %.1f $target] ps, $count delay buffers"
   detailed_placement
+  estimate_parasitics -placement
+  puts "Partition registers after balancing: [join [lmap value [partition_register_arrivals] {format %.1f $value}] {, }] ps"
 }
 
 # The partitions count in repair's utilization, and the top's own cells
