@@ -105,3 +105,53 @@ at FF the clock reaches those registers up to 64 ps after the mean of the
 top's registers, from which the ports' input delay counts, because their
 branches run further on wire, whose delay falls less than the buffers'
 from SS to FF, while the tree is balanced at SS.
+
+Final views of the partitions and the top's tree
+------------------------------------------------
+
+Run hre_top-final-1, built by the flow as of commit 8cab29d against the
+views of the partitions' second build; the figures before it come from the
+stopped runs of commits 31a098f to d360d7e. On these views the top's hold repair after the
+tree met 3,074 misses and stopped at its limit of 30% new buffers
+(RSZ-0060). The worst was on the redirect's outputs into the egress
+registers:
+
+::
+
+    u_redirect/core_clk (hre_redirect)                 176.86   (FF)
+    u_redirect/egr2_header[48] (hre_redirect)   144.30 321.16
+    u_egress2/g_entry[3].data[48]$_DFF_P_/CLK          348.46
+    slack (VIOLATED)                                   -27.71
+
+The top had brought its registers to the partitions' pins plus 270 ps, the
+target of the partitions' own trees on placement parasitics. The views
+themselves were at fault too: the abstract stage ran the extraction but
+never handed it to the timer, so the views had no wire delay. With the SPEF
+read back, the abstract stage measures the mean register arrival after
+each partition's clock pin (SS): 214.9 ps in the slice and 260.1 ps in the
+redirect. The top's tree now balances the partitions by their registers
+(pin arrival plus that figure) and its own registers to the latest of
+them, one delay buffer at a time:
+
+=============================  ===============  ===============  ===============
+Figure (SS, placement RC)      views without    pins balanced    registers
+                               wire delay,      on measured      balanced
+                               270 ps assumed   means            (final)
+=============================  ===============  ===============  ===============
+Slice registers                not recorded     512 ps           542 to 544 ps
+Redirect registers             not recorded     557 ps           552 ps
+Top registers (mean)           567.4 ps         548.8 ps         530.5 ps
+Hold misses after the tree     3,074            1,580            1,860
+Hold buffers after the tree    4,104 (stopped)  2,686            3,024
+=============================  ===============  ===============  ===============
+
+The first delay buffer in front of a partition's clock pin drives the
+pin's load and costs 30 to 48 ps, so the partitions land 12 to 22 ps after
+the top's registers rather than on them. Hold repair may now add buffers
+up to 60% of the top's cells.
+
+Global routing of the top had no overflow. Its first timing at SS was
+-326.5 ps, again from the configuration bus to the sequencer's status
+registers in the west column; repair at global routing left +14.9 ps of
+setup (the egress read pointer to the mesh output ports) and +9.5 ps of
+hold, on 17,074 cells.
