@@ -431,7 +431,7 @@ Clock tree, power and layers
 ----------------------------
 
 ``core_clk`` enters at the southwest corner. The top's trunk runs on M6 and
-M7 with a double-width, double-spacing rule to a tap in the channel at the
+M7 with a double-spacing rule to a tap in the channel at the
 die's centre, and branches from there west, east and south to the
 partitions' clock pins (slices: centre of their south edge; redirect: centre
 of its north edge). The limits are 595 ps of insertion delay and 100 ps of

@@ -1,7 +1,7 @@
 # hre_top clock: a trunk from core_clk in the southwest corner to a tap in
 # the channel at the die centre, two branches to the slices' pins and one
 # to the redirect's, and a register tree of the builder's own for the top's
-# registers. Trunk and branches carry double width and spacing.
+# registers. Trunk and branches carry double spacing.
 
 set block [ord::get_db_block]
 set slices [find_insts hre_slice]
@@ -67,7 +67,7 @@ insert_buffer -load_pins $tap_loads -buffer_cell $trunk_buffer -location [list $
   -buffer_name clk_tap -net_name clknet_tap
 
 # Trunk from the port: up the west edge to the channel, then east along it,
-# a buffer every 100 um or so. On the double-width M6 and M7 wires a stage's
+# a buffer every 100 um or so. On the M6 and M7 wires a stage's
 # delay is nearly all the buffer's, so a buffer every 50 um cost 35 ps a
 # stage for little slew gained (339 ps at the slice pins).
 set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
@@ -83,13 +83,16 @@ for {set index [expr {[llength $stops] - 1}]} {$index >= 0} {incr index -1} {
   set next [driver_of [$next getName]/A]
 }
 
-# Double width and spacing on the trunk, tap and branch nets
+# Double spacing on the trunk, tap and branch nets. At double width as
+# well, the wide wires met their vias in shapes that break the rule that
+# M4 and M5 hold only rectangles (LEF58_RECTONLY): 76 markers on these nets
+# that detailed routing did not repair in three rounds.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer {M4 M5 M6 M7} {
   set rule [$tech findLayer $layer]
-  lappend widths $layer [expr {2 * [ord::dbu_to_microns [$rule getWidth]]}]
+  lappend widths $layer [ord::dbu_to_microns [$rule getWidth]]
   lappend spacings $layer [expr {2 * [ord::dbu_to_microns [$rule getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
