@@ -373,7 +373,7 @@ bench, the runs catch these mutants in the default draw and in the draw with
 =============  ==================  =====================
 Draw           All modules         Control logic
 =============  ==================  =====================
-default        DEFAULT_ALL of 30   DEFAULT_CONTROL of 20
+default        28 of 30            18 of 20
 ``--seed 2``   28 of 30            19 of 20
 =============  ==================  =====================
 
@@ -442,8 +442,7 @@ cycle, and with the third only a header whose valid is low differs.
        15 cycles in a row, so the latency rule does not apply. The walk
        itself gets ahead, and rehome commands leave earlier. The workload's
        ``transition_requests_per_cycle`` falls from 5.79 to 5.42 with the
-       mutant in slice 0, a figure
-       for which the documents give no limit.
+       mutant in slice 0, a figure for which the documents give no limit.
    * - Write enable of a slice's replay store held high
      - A replay read then also writes a stale park header into the entry
        that it reads. The store returns the old word on a write, so the
