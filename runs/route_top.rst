@@ -155,3 +155,53 @@ Global routing of the top had no overflow. Its first timing at SS was
 registers in the west column; repair at global routing left +14.9 ps of
 setup (the egress read pointer to the mesh output ports) and +9.5 ps of
 hold, on 17,074 cells.
+
+Routing and first sign-off of the top
+-------------------------------------
+
+Run hre_top-final-1 (commit b158ce3). The first detailed route of these
+views stalled at 76 violations after three rounds: all but two were
+"Rect Only" markers on M4 and M5 on the trunk, tap, branch and pin delay
+nets, where the double-width wires met their vias in shapes that break the
+layers' rectangle-only rule (the router now writes its markers every fourth
+round, which showed them). The trunk's rule keeps double spacing at the
+default width, and the next detailed route ended clean in 22 minutes on
+eight threads:
+
+::
+
+    violations by pass: 6039, 863, 776, 13, 0
+
+The full ``signoff run`` of the top (both modes, three corners, with the
+bump power sources and the partitions' own runs) fails three checks:
+
+::
+
+    FAIL  clocks  slew/func/TT: 299.33 ps (at most 60), redirect_rst_n$_DFF_P_/CLK; 200 of 2154 pins over
+    FAIL  ir      drop/VSS: 6.6839 % (at most 2.4), 46.8 mV at clk_top_registers3154 (185.868, 44.82)
+    shift SS hold -29.3 ps: core_rst_n to u_core_reset_sync/stage1 (clock at 296 ps slew)
+
+The clock slew and the hold miss have one cause. The top's tree balances
+its leaves by putting one BUFx2 at a time in front of a leaf's registers,
+and the last of them drives every register of the leaf: up to 77 clock
+pins spread over 40 um (clkdelay3735 in front of the redirect's reset
+register, clkdelay3174 in front of 55 pins including the core reset
+synchronizer). These need a buffer sized for their load, or a delay placed
+ahead of the leaf buffer as in the partitions.
+
+The VSS drop sits in the channel above the redirect (up to 47 mV at x 120
+to 280 um), while VDD is under 17 mV everywhere. The M6 straps come in
+VDD/VSS pairs every 5.4 um; in the channel the VDD straps at y 45.0 and
+50.4 um run the full width, but the lower VSS strap (y 44.65 um) falls
+inside the redirect's 2.2 um keep-out and is cut between x 121 and 293 um,
+so the channel's cells reach VSS through one M6 strap and half the M6 to
+M7 vias (16 against 30 for VDD). The strap offset has to put both nets'
+straps clear of the keep-outs in the 11.24 um channel.
+
+Func-mode timing of the top passes at every corner: setup +6.4 ps at SS
+(egress read pointer to the mesh output ports), hold +0.3 ps at FF.
+
+The project's own checks on the final netlists pass at the top: scan shift
+through all 23 chains (1,216 shift cycles), the four-state reset
+simulation with all 30 control outputs known to cycle 400, SLVT 0.0% of
+11,854 cells, and utilization 65.6% of the core with the partitions.
