@@ -205,3 +205,33 @@ The project's own checks on the final netlists pass at the top: scan shift
 through all 23 chains (1,216 shift cycles), the four-state reset
 simulation with all 30 control outputs known to cycle 400, SLVT 0.0% of
 11,854 cells, and utilization 65.6% of the core with the partitions.
+
+Flat checks across the levels
+-----------------------------
+
+From sign-off's final netlists and extracted parasitics of all three levels
+(``make checks-clock checks-timing``):
+
+=======  =================  ======================  =======================
+Corner   core_clk insertion  Skew (limit 100 ps)     Setup / hold, flat
+         (limit 595 ps)
+=======  =================  ======================  =======================
+SS       500.2 ps            88.0 ps                 +20.5 ps / +8.7 ps
+TT       385.8 ps            92.4 ps                 not run
+FF       323.7 ps            94.4 ps                 +252.7 ps / **-1.9 ps**
+=======  =================  ======================  =======================
+
+Flat hold at FF misses by 1.9 ps (TNS -5.1 ps) on the redirect's egress
+ports into the top's egress registers
+(``u_redirect/g_egress[3].u_port/out_payload[64]`` to
+``u_egress3/g_entry[0].data[73]``), where the top's own timing through the
+redirect's view reads +0.3 ps. The earliest sinks at every corner are the
+mesh P registers of slice 2 (``u_ingress2/sent``), 88 to 94 ps before the
+latest, which leaves little of the skew limit.
+
+The first sign-off also failed the crossings check, because the top's
+configuration listed no crossing; the entries (the configuration
+crossing's request and acknowledge synchronizers, its held data as
+qualified, the two resets, and the redirect's read-data bits 31:16, which
+are tied low and have no clock in its view) are now in signoff/hre_top.toml,
+and the failures above stand as rows in signoff/pending for the second run.

@@ -38,6 +38,42 @@ sdc = ["constraints/hre_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/hre_top_shift.sdc"]
 
+# Clock-domain crossings: the configuration crossing between ring_clk and
+# core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.req", "u_crossing.ack"]
+reason = "request and acknowledge of the configuration crossing, each taken by the other side through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_write", "u_crossing.held_addr", "u_crossing.held_wdata"]
+reason = "the ring side's access, held from before the request rises until the acknowledge comes back, read on the core side only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_rdata"]
+reason = "read data held by the core side before it raises the acknowledge, read by the ring node only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_crossing.u_ring_up_sync.stage1"]
+modes = ["func"]
+reason = "ring reset, through the ring side's reset synchronizer and, on the core side, the synchronizer that holds off issue until the ring side is out of reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_redirect.cfg_rdata"]
+reason = "bits 31:16 of the redirect's read data are tied low, since its one register (DRAIN) is 16 bits wide, so its timing view gives them no clock"
+
 # Hardened partitions, from their own runs
 [[macro]]
 name = "hre_slice"
