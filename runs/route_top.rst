@@ -235,3 +235,15 @@ crossing's request and acknowledge synchronizers, its held data as
 qualified, the two resets, and the redirect's read-data bits 31:16, which
 are tied low and have no clock in its view) are now in signoff/hre_top.toml,
 and the failures above stand as rows in signoff/pending for the second run.
+
+Two of the fixes were tried on scratch copies of the top, not in the flow:
+
+- M6 strap offset 0.513 to 1.013 um: the channel then holds two full-width
+  straps of each net (VDD at y 45.5 and 50.9 um, VSS at 45.1 and 50.5 um),
+  where the grid of this run has one full-width VSS strap. Drop not yet
+  analysed on it.
+- A BUFx8 in place of the BUFx2 for the delay buffers at a leaf's
+  registers: the worst clock-pin slew after the tree (SS, placement
+  parasitics) falls from 357.7 to 194.6 ps, and the pins over 60 ps from 667
+  to 177. That is not enough: the worst pins are then the sequencer's
+  registers along the west column, whose leaves span most of its height.
