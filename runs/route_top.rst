@@ -247,3 +247,13 @@ Two of the fixes were tried on scratch copies of the top, not in the flow:
   parasitics) falls from 357.7 to 194.6 ps, and the pins over 60 ps from 667
   to 177. That is not enough: the worst pins are then the sequencer's
   registers along the west column, whose leaves span most of its height.
+
+The second full run, with the crossings listed and the five rows in
+signoff/pending, ends OPEN; the crossings check now passes:
+
+::
+
+    SIGNOFF OPEN hre_top (not signed off): 25 passed; open: ir, slack, clocks, electrical
+
+Its figures are recorded in runs/signoff.csv (``--record``). The hand-off
+views of every level (``make handoff``) were written from these runs.

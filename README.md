@@ -9,67 +9,81 @@ The quad is built in ASAP7 at 850 MHz (SS, 0.63 V, 100 C) as four copies of
 the slice partition `hre_slice`, one redirect partition `hre_redirect` and the
 top `hre_top`, with 12 SRAMs.
 
-![hre_top placed](runs/hre_top_placed.png)
+![hre_top routed](runs/hre_top_routed.png)
 
-The top after placement, on early views of the partitions: the four slices
-along the north edge, the redirect centred on the south, the mesh egress
-FIFOs (green) in the south strip, and the mesh ingress registers (yellow)
-in the channel under the pins of the slices that they feed. The routed
-partitions are in runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
+The routed top: the four slices along the north edge, the redirect centred
+on the south, the channel and strips between them with the top's own
+logic, and the M7 straps over everything. The placed top, with its modules
+coloured, is in runs/hre_top_placed.png; the routed partitions are in
+runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
-The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34). One
-RTL change came out of this pass (the configuration crossing at power-up,
-runs/rtl_changes.rst). The RTL is **not frozen** yet, because the top has
-not been routed. Both partitions are routed to GDS and have had the full
-`signoff run`; the top is placed and has its clock tree on early views of
-the partitions, and its global routing does not converge yet. The design is
-**not signed off**. Figures come from the runs named in the table. The
-redirect's databases were built by the flow as of commit 497573c, and the
-later changes to shared scripts leave its stages as they were; the slice's
-by the flow as of commit 398a34a (runs/signoff_partitions.rst). The slice
-signs off (**SIGNOFF PASS**); the redirect is OPEN on two listed misses.
+The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34).
+Every level is routed to GDS and has been through the full `signoff run`.
+Both partitions sign off (**SIGNOFF PASS**, built by the flow as of commit
+31a098f). The top (built by the flow as of commit b158ce3) is routed clean
+and passes DRC, LVS, timing in the functional mode, the flat clock check
+and its own scan, four-state, SLVT and utilization checks, but it does not
+sign off: the last delay buffer of each leaf of its register tree drives
+up to 77 clock pins (clock slew 299 ps against 60 ps, and a shift-mode hold
+miss of 29.3 ps at the core reset synchronizer behind one of them), seven
+configuration read-data nets run 150 um from weak drivers (slew up to
+1.144 ns), the VSS drop in the channel is 6.68% against 2.4% (one M6 VSS
+strap there is cut by the redirect's keep-out), and flat hold at FF misses
+by 1.9 ps. Each has its cause and fix in runs/route_top.rst and a row in
+signoff/pending; none is rebuilt yet. The design is therefore **not signed
+off**, and the RTL is **not frozen**: freeze waits for a top that signs
+off, although no run of this pass has called for an RTL change. The last
+RTL change is commit 32af323 (the configuration crossing at power-up,
+runs/rtl_changes.rst).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, outside a transition | 8.0 requests per cycle | 8.000 | bench `test=workload` |
 | Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from mesh) | bench `test=workload` |
 | Throughput during a transition | no limit | 5.8 requests per cycle | bench `test=workload` |
-| Line and branch coverage | 90% | 726 of 726 lines, 323 of 323 branches | `signoff --only coverage` at the top |
-| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 | `signoff --only mutants` at the top |
-| Mutants caught (slice) | 85% all, 70% control | 26 of 30, 18 of 20 | runs/signoff_slice_first.rst |
-| Redirect sign-off | PASS | OPEN: slew 6 pins up to 322.4 ps (limit 320), scan_in[2] without port buffer; everything else passes | runs/signoff_partitions.rst |
-| Slice sign-off | PASS | **SIGNOFF PASS** (27 checks) | runs/signoff_partitions.rst |
-| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +120.8 / +4.2 ps, redirect +132.4 / +6.9 ps | runs/signoff_partitions.rst |
-| Grant loop setup, routed slice | at least 60 ps | +120.8 ps (slice WNS); grant region density 61.6% (below 70%) | runs/signoff_partitions.rst |
-| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.19%; top not run | runs/signoff_partitions.rst |
-| DRC, LVS, routing | clean | slice and redirect clean; top not routed | runs/signoff_partitions.rst |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | not measured (no routed top); the top's tree reaches the slice pins at 302 ps on early views | runs/route_top.rst |
-| Flat setup and hold across the levels | met | not run (no routed top) | |
-| SLVT share | at most 35% per level | slice 0.0%, redirect 0.0% (final netlists) | runs/signoff_partitions.rst |
-| Four-state reset simulation | no control output unknown | slice, redirect pass (final netlists); top pass (synthesized) | runs/signoff_partitions.rst |
-| Scan shift, every chain | pass | slice and redirect, 4 chains each (final netlists); top not run | runs/signoff_partitions.rst |
-| Slice cells (plan about 20,000) | | 19,959 | runs/cell_counts.rst |
-| Redirect cells (plan about 19,000) | | 13,470 | runs/cell_counts.rst |
-| Top's own cells (plan about 9,000) | | 5,736 | runs/cell_counts.rst |
+| Line and branch coverage | 90% | 726 of 726 lines, 323 of 323 branches | `signoff run` of the top |
+| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`) | doc/verification.rst |
+| Mutants caught (slice, redirect) | 85% all, 70% control | slice 26 of 30, 18 of 20; redirect 28 of 30, 20 of 20 | runs/signoff_partitions.rst |
+| Slice sign-off | PASS | **SIGNOFF PASS** (28 checks) | runs/signoff_partitions.rst |
+| Redirect sign-off | PASS | **SIGNOFF PASS** (27 checks) | runs/signoff_partitions.rst |
+| Top sign-off | PASS | SIGNOFF OPEN: 25 checks pass; open ir (VSS), slack (shift-mode hold), clocks (slew), electrical (slew), each in signoff/pending | runs/route_top.rst |
+| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +121.2 / +3.9 ps, redirect +120.3 / +6.5 ps, top +6.4 / +0.3 ps in the functional mode, shift-mode hold -29.3 ps at the core reset synchronizer | runs/signoff_partitions.rst, runs/route_top.rst |
+| Grant loop setup, routed slice | at least 60 ps | +121.2 ps (slice WNS); grant region density 61.6% (below 70%) | runs/signoff_partitions.rst |
+| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.18%; top VDD passes, VSS 6.68% (fails) | runs/route_top.rst |
+| DRC, LVS, routing | clean | clean at every level | runs/route_top.rst |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | insertion 500.2 ps (SS), skew 88.0, 92.4 and 94.4 ps (SS, TT, FF) | runs/route_top.rst |
+| Clock slew at the top | 60 ps at TT | 299 ps at the top's reset registers (200 of 2,154 clock pins over) | runs/route_top.rst |
+| Flat setup and hold across the levels | met | SS +20.5 / +8.7 ps; FF hold **-1.9 ps** (redirect egress ports into the top's egress registers) | runs/route_top.rst |
+| SLVT share | at most 35% per level | 0.0% at every level (final netlists) | runs/route_top.rst |
+| Four-state reset simulation | no control output unknown | every level passes (final netlists) | runs/route_top.rst |
+| Scan shift, every chain | pass | slice and redirect 4 chains each, top 23 chains (final netlists) | runs/route_top.rst |
+| Slice cells (plan about 20,000) | | 19,959 synthesized, 23,863 placed | runs/cell_counts.rst |
+| Redirect cells (plan about 19,000) | | 13,470 synthesized, 20,013 placed | runs/cell_counts.rst |
+| Top's own cells (plan about 9,000) | | 5,736 synthesized, 11,854 placed | runs/cell_counts.rst |
 
 Outlines at the requirements' starting utilization: slice 92.2 x 86.9 um
-(53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 143.6 um (2.89:1).
+(53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 145.3 um (2.86:1, channel
+11.34 um).
 
 The redirect and the top come out well under their planned sizes, because
 they have fewer gates per flop than the plan assumed; no tracker size in the
 accepted range changes that, and nothing is added to reach them.
 
-Open items that are known: the top's routing and everything after it (GDS,
-sign-off, flat clock and timing checks, hand-off views), the redirect's
-pending misses, the mesh deadlock between two quads that redirect to each
-other (a separate message class on the mesh is needed; see the
-specification, section Open items), the late change (not built yet), and the
-reference model, which checks timing exactly only where the specification
-fixes it and at transaction level elsewhere (see the verification plan).
-`make signoff` runs the whole chain, but it has not yet run through at the
-top.
+Open items that are known: the top's sign-off failures above and a new
+top build with their fixes; RTL freeze; the
+45 ps between the slice's and the redirect's register arrival inside their
+trees (the top's tree makes up for it at their pins); the mesh deadlock
+between two quads that redirect to each other (a separate message class on
+the mesh is needed; see the specification, section Open items); one mutant
+of the `--seed 2` draw (the walker winning its map bank whenever it asks),
+which only a rule on map-bank priority that the interface leaves open could
+catch; the late change (not built yet); and the reference model, which
+checks timing exactly only where the specification fixes it and at
+transaction level elsewhere (see the verification plan). `make signoff`
+runs the whole chain; it has run stage by stage in this pass, not as one
+command.
 
 ## Tools
 
