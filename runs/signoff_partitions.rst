@@ -163,6 +163,12 @@ Mutants                 26 of 30, 18 of 20   28 of 30, 20 of 20
 The redirect's two misses are gone: no pin over the slew limit, and every
 port meets a buffer.
 
+The project's own checks on the second build's final netlists and
+databases pass: SLVT 0.0% of 23,863 (slice) and 20,013 (redirect) cells,
+utilization 57.6% and 62.5% (grant region 61.6%, under 70%), scan shift
+through 4 chains each (1,013 and 1,024 shift cycles), and the four-state
+reset simulation with all 17 and 26 control outputs known to cycle 400.
+
 Two faults in the flow's own timing came out of this build. The abstract
 stage and the routed stage's report ran the extraction but never gave its
 result to the timer, which needs a SPEF written and read back: the

@@ -56,12 +56,12 @@ runs/rtl_changes.rst).
 | core_clk insertion and skew, flat | 595 ps, 100 ps | insertion 500.2 ps (SS), skew 88.0, 92.4 and 94.4 ps (SS, TT, FF) | runs/route_top.rst |
 | Clock slew at the top | 60 ps at TT | 299 ps at the top's reset registers (200 of 2,154 clock pins over) | runs/route_top.rst |
 | Flat setup and hold across the levels | met | SS +20.5 / +8.7 ps; FF hold **-1.9 ps** (redirect egress ports into the top's egress registers) | runs/route_top.rst |
-| SLVT share | at most 35% per level | 0.0% at every level (final netlists) | runs/route_top.rst |
-| Four-state reset simulation | no control output unknown | every level passes (final netlists) | runs/route_top.rst |
-| Scan shift, every chain | pass | slice and redirect 4 chains each, top 23 chains (final netlists) | runs/route_top.rst |
-| Slice cells (plan about 20,000) | | 19,959 synthesized, 23,863 placed | runs/cell_counts.rst |
-| Redirect cells (plan about 19,000) | | 13,470 synthesized, 20,013 placed | runs/cell_counts.rst |
-| Top's own cells (plan about 9,000) | | 5,736 synthesized, 11,854 placed | runs/cell_counts.rst |
+| SLVT share | at most 35% per level | 0.0% at every level (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
+| Four-state reset simulation | no control output unknown | every level passes (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
+| Scan shift, every chain | pass | slice and redirect 4 chains each, top 23 chains (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
+| Slice cells (plan about 20,000) | | 19,959 synthesized, 23,863 placed | runs/cell_counts.rst, runs/signoff.csv |
+| Redirect cells (plan about 19,000) | | 13,470 synthesized, 20,013 placed | runs/cell_counts.rst, runs/signoff.csv |
+| Top's own cells (plan about 9,000) | | 5,737 synthesized, 11,854 placed | sign-off of the top |
 
 Outlines at the requirements' starting utilization: slice 92.2 x 86.9 um
 (53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 145.3 um (2.86:1, channel
@@ -72,8 +72,7 @@ they have fewer gates per flop than the plan assumed; no tracker size in the
 accepted range changes that, and nothing is added to reach them.
 
 Open items that are known: the top's sign-off failures above and a new
-top build with their fixes; RTL freeze; the
-45 ps between the slice's and the redirect's register arrival inside their
+top build with their fixes; RTL freeze; the 45 ps between the slice's and the redirect's register arrival inside their
 trees (the top's tree makes up for it at their pins); the mesh deadlock
 between two quads that redirect to each other (a separate message class on
 the mesh is needed; see the specification, section Open items); one mutant
