@@ -183,12 +183,11 @@ parasitics. The 45 ps between the two partitions is more than the 10 ps
 the plan allows between them, and lands on the lanes between slices and
 redirect, which only flat timing sees.
 
-Not run
--------
+Checks across the levels
+------------------------
 
-The checks that need the top's final layout did not run: flat core_clk
-insertion and skew, flat setup and hold across the levels, the top's scan
-shift through all 23 chains, and the hand-off views (make handoff). The
-partitions' abstracts for the top were written from their global-route
-databases for the top's early runs; views from the final databases are not
-written yet.
+The checks that need the top's final layout (flat core_clk insertion and
+skew, flat setup and hold across the levels, the top's scan shift through
+all 23 chains) and the hand-off views ran on the second build of both
+partitions and the top's first routed build; their results are in the
+record of the top's routing.
