@@ -180,8 +180,8 @@ were not run again). With wire delay, the abstract stage measures the mean
 register arrival after the clock pin at SS as 214.9 ps (slice) and
 260.1 ps (redirect); the trees were built to 270 ps each on placement
 parasitics. The 45 ps between the two partitions is more than the 10 ps
-the plan allows between them, and lands on the lanes between slices and
-redirect, which only flat timing sees.
+the plan allows between them; the top's tree makes it up at their clock
+pins (record of the top's routing).
 
 Checks across the levels
 ------------------------
