@@ -76,13 +76,19 @@ set_output_delay -min 0 {*}$ring $ring_scan_out
 
 # Resets: each is asynchronous and enters its domain's reset synchronizer,
 # whose two flops retime both edges. It must reach the first flop within one
-# period of its clock; hold is left to the synchronizer.
+# period of its clock; hold is left to the synchronizer. In shift the
+# tester holds them, and the shift constraints time their hold from the
+# same input delay of 0: the flow (hre_scan_free) keeps that hold timed, so
+# that its repair covers it (the first flop's clock came 44 ps after the
+# mean arrival, -13.9 ps at FF in shift before repair).
 set_input_delay 0 {*}$core [get_ports core_rst_n]
 set_input_delay 0 {*}$ring [get_ports ring_rst_n]
 set_max_delay 1176 -ignore_clock_latency -from [get_ports core_rst_n]
-set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports ring_rst_n]
-set_false_path -hold -from [get_ports ring_rst_n]
+if {![info exists ::hre_scan_free]} {
+  set_false_path -hold -from [get_ports core_rst_n]
+  set_false_path -hold -from [get_ports ring_rst_n]
+}
 
 # Crossings between core_clk and ring_clk: a four-phase handshake through
 # 2-flop synchronizers with the data held. The held data and the request must

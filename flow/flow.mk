@@ -66,7 +66,7 @@ $(FLOW_BUILD)/%/floorplan.odb: $(FLOW_BUILD)/%/synth.v $(FLOW_OPEN) flow/scripts
 	$(call flow_orfs,$*) vars
 	$(call flow_stage,$*,floorplan)
 
-$(FLOW_BUILD)/%/pdn.odb: $(FLOW_BUILD)/%/floorplan.odb flow/scripts/pdn.tcl flow/scripts/pdn_partition.tcl $(wildcard flow/*/pdn.tcl)
+$(FLOW_BUILD)/%/pdn.odb: $(FLOW_BUILD)/%/floorplan.odb flow/scripts/pdn.tcl flow/scripts/pdn_partition.tcl $$(wildcard flow/$$*/pdn.tcl)
 	$(call flow_stage,$*,pdn)
 
 $(FLOW_BUILD)/%/global.odb: $(FLOW_BUILD)/%/pdn.odb $(FLOW_OPEN) constraints/%_func.sdc flow/scripts/global_place.tcl flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/%/place.tcl

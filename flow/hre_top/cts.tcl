@@ -45,7 +45,14 @@ proc pin_x {pin_name} {
 # Branches, built from the loads up: the top's registers, the redirect,
 # slices 0 and 1 from a buffer midway between their pins, slices 2 and 3
 set trunk_buffer BUFx12_ASAP7_75t_L
-insert_buffer -load_pins $register_pins -buffer_cell $trunk_buffer -location [list $tap_x $channel_y] \
+
+# The register branch's root is a cell outside the tree builder's buffer
+# list: the builder skips a net whose driver is one of its own buffers
+# (CTS-0105), and with a BUFx12 there it built no tree for the top's
+# ungated registers, which then hung on its wire repair buffers and on
+# delay buffers of up to 76 clock pins each (299 ps of clock slew at TT)
+set register_root_buffer BUFx10_ASAP7_75t_L
+insert_buffer -load_pins $register_pins -buffer_cell $register_root_buffer -location [list $tap_x $channel_y] \
   -buffer_name clk_top_registers -net_name clknet_top_registers
 set register_root [driver_of [lindex $register_pins 0]]
 
@@ -128,6 +135,82 @@ foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_ne
 # brackets in the names of generate loops get a second escape.
 set cts_nets [join $cts_nets]
 
+# Compact leaves. The builder's H-tree puts its leaf buffers at points of
+# its topology, and at the top those lie over the partitions, so
+# legalisation left them up to 66 um from their registers' centre and 80 um
+# from the farthest, for clock slew up to 121 ps at the registers (SS,
+# placement parasitics) behind a BUFx12 with 25 ps at its output. Each
+# net that clocks registers is split here into groups of at most 16 sinks
+# within 25 um (x plus y), split at the median along the longer side, and
+# each group gets a buffer at its centre, driven from the net.
+proc sink_groups {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= 16 && $width + $height <= 25.0} {
+    return [list $sinks]
+  }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -real -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
+}
+proc level_tree_built {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set sinks {}
+    foreach pin [$net getITerms] {
+      set master [[$pin getInst] getMaster]
+      if {[$pin isInputSignal] && [string match SDFH* [$master getName]] && [[$pin getMTerm] getName] eq "CLK"} {
+        set box [$pin getBBox]
+        lappend sinks [list [[$pin getInst] getName]/CLK \
+          [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+      }
+    }
+    if {[llength $sinks]} {
+      lappend nets $net $sinks
+    }
+  }
+  set groups_made 0
+  set nets_split 0
+  foreach {net sinks} $nets {
+    set groups [sink_groups $sinks]
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    set driver_x [ord::dbu_to_microns $driver_x]
+    set driver_y [ord::dbu_to_microns $driver_y]
+    if {[llength $groups] == 1} {
+      set group [lindex $groups 0]
+      set far 0.0
+      foreach sink $group {
+        set far [expr {max($far, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
+      }
+      if {$far <= 25.0} {
+        continue
+      }
+    }
+    incr nets_split
+    foreach group $groups {
+      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+      insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell BUFx4f_ASAP7_75t_L \
+        -location [list $x $y] -buffer_name clkleaf -net_name clknet_leaf
+      incr groups_made
+    }
+  }
+  detailed_placement
+  puts "Compact leaves: $nets_split nets split into $groups_made leaf buffers"
+}
+
 # After the tree: the partitions' registers and the top's own balanced to
 # the latest of them, each partition's pin getting delay until the pin's
 # arrival plus the mean register arrival inside the partition matches. The mean inside a partition comes from its
@@ -179,20 +262,31 @@ proc top_register_mean {} {
 # costs far more than the step (48 ps in front of the redirect's).
 proc level_tree_done {} {
   global partition_pins register_root delay_step
+
+  # Each partition pin gets a BUFx12 of its own beside it, and delay goes
+  # ahead of that buffer: a BUFx2 at the pin cost 30 to 48 ps, so that
+  # partitions landed up to 40 ps apart, and a branch buffer driving two
+  # slice pins 49 um from it gave their pins over 60 ps of slew at SS
+  foreach pin $partition_pins {
+    insert_buffer -load_pins [list $pin] -buffer_cell BUFx12_ASAP7_75t_L \
+      -location [list [pin_x $pin] [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getBBox] yMin]] - 1.0}]] \
+      -buffer_name clk_pin_driver -net_name clknet_pin_driver
+  }
+  detailed_placement
   estimate_parasitics -placement
   set target [tcl::mathfunc::max {*}[partition_register_arrivals] [top_register_mean]]
   puts "Register target [format %.1f $target] ps"
   for {set index 0} {$index < [llength $partition_pins]} {incr index} {
     set pin [lindex $partition_pins $index]
+    set location [list [pin_x $pin] [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getBBox] yMin]] - 1.0}]]
     for {set count 0} {$count < 8} {incr count} {
       estimate_parasitics -placement
       set arrival [lindex [partition_register_arrivals] $index]
       if {$arrival > $target - $delay_step / 2} {
         break
       }
-      insert_buffer -load_pins [list $pin] -buffer_cell BUFx2_ASAP7_75t_L \
-        -location [list [pin_x $pin] [expr {[ord::dbu_to_microns [[[[ord::get_db_block] findInst [lindex [split $pin /] 0]] getBBox] yMin]] - 1.0}]] \
-        -buffer_name clk_pin_delay -net_name clknet_pin_delay
+      insert_buffer -load_pins [list [[driver_of $pin] getName]/A] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location $location -buffer_name clk_pin_delay -net_name clknet_pin_delay
     }
     puts "Partition pin $pin: registers at [format %.1f $arrival] ps, $count delay buffers"
   }
@@ -229,3 +323,8 @@ set leaf_delay_at_loads 1
 # stopped at 30% (RSZ-0060, 4,104 buffers, worst +7.4 ps of the 10 ps
 # margin)
 set ::hold_buffer_percent 60
+
+# Hold margin of 15 ps: with 10, flat timing at FF read -1.9 ps from the
+# redirect's egress outputs into the top's egress registers, which the
+# partition's timing view read with the margin intact
+set ::hold_margin 15

@@ -33,3 +33,57 @@ foreach inst $slices {
 # Redirect centred, the south strip under it
 place_macro -macro_name [$redirect getName] -orientation R0 \
   -location [list [dict get $outline redirect_x] [dict get $outline redirect_y]]
+
+# Tie-offs at their loads. Hierarchical synthesis keeps a module's constant
+# outputs behind buffers from one tie cell: the sequencer's 28 constant
+# read-data bits left it through BUFx2s placed by the sequencer in the west
+# column, which drove the configuration bus about 140 um away with up to
+# 1.14 ns of slew at sign-off. The buffers behind a tie are taken out, and
+# each load gets a tie cell of its own, which placement puts beside it.
+set block [ord::get_db_block]
+set removed 0
+foreach tie [$block getInsts] {
+  if {![string match TIE* [[$tie getMaster] getName]]} {
+    continue
+  }
+  set tie_net NULL
+  foreach pin [$tie getITerms] {
+    if {[$pin isOutputSignal]} {
+      set tie_net [$pin getNet]
+    }
+  }
+  if {$tie_net eq "NULL"} {
+    continue
+  }
+  set buffers {}
+  foreach pin [$tie_net getITerms] {
+    if {[$pin isInputSignal] && [string match BUF* [[[$pin getInst] getMaster] getName]]} {
+      lappend buffers [$pin getInst]
+    }
+  }
+  foreach buffer $buffers {
+    set out_net [[$buffer findITerm Y] getNet]
+    set loads [lmap pin [$out_net getITerms] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    set ports [$out_net getBTerms]
+    odb::dbInst_destroy $buffer
+    foreach pin $loads {
+      $pin connect $tie_net
+    }
+    if {[llength $ports]} {
+      # A port keeps its net: the tie's loads join it instead
+      foreach pin [$tie_net getITerms] {
+        $pin connect $out_net
+      }
+      set tie_net $out_net
+    } else {
+      odb::dbNet_destroy $out_net
+    }
+    incr removed
+  }
+}
+foreach variable {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
+  lassign $::env($variable) tie_cell tie_port
+  set library [get_name [get_property [lindex [get_lib_cell $tie_cell] 0] library]]
+  repair_tie_fanout -separation 0 $library/$tie_cell/$tie_port
+}
+puts "Tie-offs: $removed buffers behind tie cells taken out, one tie cell a load"

@@ -22,3 +22,8 @@ set ::grt_placement_options {-max_displacement {4000 400}}
 
 # Hold repair's buffer limit, as after the tree
 set ::hold_buffer_percent 60
+
+# Hold margin of 15 ps: with 10, flat timing at FF read -1.9 ps from the
+# redirect's egress outputs into the top's egress registers, which the
+# partition's timing view read with the margin intact
+set ::hold_margin 15

@@ -38,6 +38,11 @@ if {[llength $cts_nets]} {
 }
 clock_tree_synthesis {*}$cts_args
 
+# The level's own steps on the tree as built
+if {[info procs level_tree_built] ne ""} {
+  level_tree_built
+}
+
 # Leaf nets of the free-running tree: clock buffers that drive register
 # clock pins with no clock gate between them and the root
 proc ungated_leaves {} {
@@ -133,9 +138,9 @@ proc leaf_arrivals {} {
   return [dict map {leaf times} $arrivals {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
 }
 
-# A level with clock gates below its leaves (the top) delays a leaf's
-# register pins instead of its input, so that the gates' own leaves are not
-# delayed twice
+# A level with clock gates below its leaves (the top) delays the register
+# pins of a leaf that also clocks gates, instead of its input, so that the
+# gates' own leaves are not delayed twice
 proc leaf_registers {leaf} {
   set pins {}
   foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction==output"]] -filter "direction==input"] {
@@ -145,6 +150,14 @@ proc leaf_registers {leaf} {
     }
   }
   return $pins
+}
+proc leaf_drives_gates {leaf} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects [get_cells $leaf] -filter "direction==output"]] -filter "direction==input"] {
+    if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      return 1
+    }
+  }
+  return 0
 }
 set delay_step 15.0
 set window 25.0
@@ -165,14 +178,19 @@ for {set round 0} {$round < $rounds} {incr round} {
     set loads [list $leaf/$input]
     set count_limit [expr {int($early / $delay_step)}]
 
-    # At loads, one buffer a round: the last one drives every register of
-    # the leaf and is slower than the step
-    if {$leaf_delay_at_loads} {
+    set delay_cell BUFx2_ASAP7_75t_L
+
+    # At loads, where the leaf also clocks gates: one buffer of the leaf's
+    # own cell takes its registers, and the delay then goes ahead of that
+    # buffer in later rounds. A BUFx2 at the loads drove up to 76 clock
+    # pins at the top (299 ps of clock slew at TT).
+    if {$leaf_delay_at_loads && [leaf_drives_gates $leaf]} {
       set loads [leaf_registers $leaf]
       set count_limit [expr {[llength $loads] ? 1 : 0}]
+      set delay_cell [expr {[string match ICG* [get_property $cell ref_name]] ? "BUFx4f_ASAP7_75t_L" : [get_property $cell ref_name]}]
     }
     for {set count 0} {$count < $count_limit} {incr count} {
-      insert_buffer -load_pins $loads -buffer_cell BUFx2_ASAP7_75t_L -location $location \
+      insert_buffer -load_pins $loads -buffer_cell $delay_cell -location $location \
         -buffer_name clkdelay -net_name clknet_delay
       incr inserted
     }
