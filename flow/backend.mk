@@ -23,7 +23,7 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/script
 	export ROUTE_STEP=detail; $(call flow_stage,$*,route,route_detail)
 
 # Fill, final database, DEF, netlist and GDS
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
 	$(call flow_stage,$*,finish)
 
 .PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb

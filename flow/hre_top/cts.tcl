@@ -260,6 +260,19 @@ proc top_register_mean {} {
 # Delay goes in one buffer at a time and is measured again: the first
 # buffer in front of a partition's clock pin drives the pin's load and
 # costs far more than the step (48 ps in front of the redirect's).
+# The nets that insert_buffer makes at a partition pin take the branch's
+# double spacing, which the partitions' crowded pin edges can't give: global
+# routing then spent 47 rounds on one such net and detoured others (a
+# 0.3 um clock net read 543 ps at FF, and hold repair buffered against it).
+# Only the trunk, tap and branch nets keep the rule.
+proc pin_nets_default_rule {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clknet_pin_(driver|delay)} [$net getName]] && [$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+}
+
 proc level_tree_done {} {
   global partition_pins register_root delay_step
 
@@ -273,6 +286,7 @@ proc level_tree_done {} {
       -buffer_name clk_pin_driver -net_name clknet_pin_driver
   }
   detailed_placement
+  pin_nets_default_rule
   estimate_parasitics -placement
   set target [tcl::mathfunc::max {*}[partition_register_arrivals] [top_register_mean]]
   puts "Register target [format %.1f $target] ps"
@@ -291,6 +305,7 @@ proc level_tree_done {} {
     puts "Partition pin $pin: registers at [format %.1f $arrival] ps, $count delay buffers"
   }
   detailed_placement
+  pin_nets_default_rule
 
   for {set count 0} {$count < 16} {incr count} {
     estimate_parasitics -placement

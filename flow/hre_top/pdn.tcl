@@ -29,6 +29,12 @@ set block_masters {}
 foreach inst [concat [find_insts hre_slice] [find_insts hre_redirect]] {
   lappend block_masters [[$inst getMaster] getName]
 }
+# The core grid's straps stop at this halo. At the rows' own keep-out
+# (2 um) the M5 straps ended 15 nm below the first VSS rail above the
+# redirect (y 44.82 um), too short for a via, so that rail reached the grid
+# only at the channel's ends and read 112 mV (16%) at sign-off between
+# x 120 and 280 um. At 1.8 um the straps cover the rails at the keep-out's
+# edge; no row lies inside the keep-out.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [lsort -unique $block_masters] \
-  -halo [lrepeat 4 $macro_halo]
+  -halo [lrepeat 4 [expr {$macro_halo - 0.2}]]
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}

@@ -15,6 +15,14 @@ check_power_grid -net VSS
 write_db $work/final.odb
 write_def $work/final.def
 
+# A level that merges its partitions' GDS names its own vias after itself:
+# the top's VIA56_1_2_66_58 had other shapes than the slice's of that name,
+# and the merged slice was then not drawn as in its own GDS (sign-off's
+# lvs, gds/cells)
+if {[llength $blocks]} {
+  exec python3 $::env(FLOW_DIR)/scripts/def_via_prefix.py $work/final.def $level >@ stdout
+}
+
 # Netlist without the cells that have no function (taps and fill)
 write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} $work/final.v
 
