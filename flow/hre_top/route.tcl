@@ -23,7 +23,14 @@ set ::grt_placement_options {-max_displacement {4000 400}}
 # Hold repair's buffer limit, as after the tree
 set ::hold_buffer_percent 60
 
-# Hold margin of 15 ps: with 10, flat timing at FF read -1.9 ps from the
-# redirect's egress outputs into the top's egress registers, which the
-# partition's timing view read with the margin intact
-set ::hold_margin 15
+# Hold margin of 25 ps at global routing. With 10, flat timing at FF read
+# -1.9 ps from the redirect's egress outputs into the top's egress
+# registers; with 15, the top's own routed hold was +6.9 ps and sign-off's
+# -1.1 ps (mesh_in0 header ports into u_ingress0's spare registers).
+set ::hold_margin 25
+
+# Slew margin of 30% at global routing: the routed top had 59 pins over
+# the 320 ps limit at SS (up to 436 ps, scan flops' QN driving long wires in
+# the ingress, crossing and reset synchroniser cells), where the global
+# route's estimate had 3
+set ::grt_slew_margin 30
