@@ -257,3 +257,178 @@ signoff/pending, ends OPEN; the crossings check now passes:
 
 Its figures are recorded in runs/signoff.csv (``--record``). The hand-off
 views of every level (``make handoff``) were written from these runs.
+
+Second build of the top
+-----------------------
+
+Run hre_top-final-2: the flow of commit c09ecb1 with the partition pins'
+default rule of commit a350ebe. It takes up the causes found above:
+
+- The register branch's root was a BUFx12, one of the tree builder's own
+  buffers, and the builder skips a net whose driver is one of them
+  (CTS-0105: "already has clock buffer"). It had built no tree for the
+  top's ungated registers, which hung on the resizer's wire buffers and
+  on the leaf delay buffers. The root is now a BUFx10, which the builder
+  doesn't count as its own, and it builds a tree of 183 registers and 26
+  clock gates there.
+- The builder's H-tree puts its leaf buffers at points of its topology,
+  which at the top lie over the partitions: legalisation left them up to
+  66 um from their registers' centre. Every net that clocks registers is
+  now split into groups of at most 16 sinks within 25 um, each with a
+  BUFx4f at its centre (22 nets, 53 buffers).
+- Leaf delay goes ahead of a leaf buffer, and only a leaf that also clocks
+  gates gets one buffer of its own cell in front of its registers.
+- Each partition pin has a BUFx12 beside it, and its delay goes ahead of
+  that buffer (a BUFx2 at the pin cost 30 to 48 ps a step).
+- The sequencer's 28 constant read-data bits left it through BUFx2s from
+  one tie cell: these buffers are taken out and each load has its own tie.
+- The resets' hold is timed in the flow (the shift mode times it), and the
+  top's hold margin is 15 ps.
+- M6 straps at an offset of 1.013 um.
+
+In a scratch tree on the placed top the worst clock-pin slew fell from
+357.7 ps (BUFx2 delay buffers) to 39.2 ps at SS on placement parasitics,
+with no pin over 60 ps. In the build the partitions' registers land at
+550.6 to 552.6 ps (slices) and 544.3 ps (redirect), and the top's at a
+mean of 543.0 ps (SS, placement parasitics).
+
+Its first global route spent 47 rounds before it dropped the double
+spacing of one net at a slice's clock pin: insert_buffer had given the
+branch's rule to the new nets at the partition pins, which the crowded pin
+edges cannot hold. Those rounds detoured other nets (a 0.3 um clock net
+read 543 ps at FF), hold repair buffered against the detour, and setup
+after repair was -316 ps (the configuration crossing's acknowledge through
+50 hold buffers). That run was stopped before detailed routing, and the
+pin nets now have the default rule. Global routing then had no overflow
+after 4 rounds, with +88.2 ps of setup and +14.7 ps of hold after repair.
+Detailed routing ended clean after nine passes, about 50 minutes on eight
+threads (the last three in "stubborn tiles" rounds of about 13 minutes):
+
+::
+
+    violations by pass: 6502, 1252, 829, 33, 10, 5, 5, 1, 0
+
+The flow's own routed figures: setup +89.8 ps (SS), hold +6.9 ps (FF).
+The full ``signoff run`` ended FAIL, with the clock slew now passing (16
+of 16 clock items) and five checks failing:
+
+::
+
+    FAIL  ir     drop/VSS: 15.973 % (at most 2.4), 112 mV at clkbuf_1_1_0_clknet_top_registers3166_regs (200.016, 44.82)
+    FAIL  lvs    gds/cells: 1 cells differ between the GDS and the database: hre_slice is not drawn as in its library
+    FAIL  drc    gds/cells (the same), and rule/M6.AUX.3: 4 of 'M6 may not bend' at (119.29, 120.63) in hre_top and 3 more
+    FAIL  slack  hold/func/FF -0.001127 ns, mesh_in0_header[54] to u_ingress0/spare[54]; 10 of 6568 endpoints miss, by 0.00396 ns in all
+    FAIL  electrical  slew/func/SS 58 pins over; worst u_ring_reset_sync/stage1$_DFF_P_/SI 0.4364 ns (at most 0.32); 1 at TT, 9 at FF
+
+Setup at sign-off was +74.1 ps. The causes:
+
+- IR: the drop sits on one row, the first above the redirect (y 44.82 um,
+  x 120 to 280 um); the rows above it read 3 to 4 mV. The core grid's M5
+  straps stopped at the rows' 2 um keep-out around the redirect, 15 nm
+  short of that row's VSS rail, so the rail had no via to the grid between
+  the channel's ends. The old strap offset had hidden this behind an M6
+  strap in the keep-out.
+- LVS and DRC: the top's router via ``VIA56_1_2_66_58`` had other shapes
+  than the slice's via of the same name, and the merged GDS kept one
+  definition for both, so the slice was no longer drawn as in its own GDS
+  and its M6 pins met via enclosures of the wrong size (the M6 bends lie
+  over slice 1).
+- Hold: the top's routed hold was +6.9 ps and sign-off's -1.1 ps, on input
+  ports into the ingress registers.
+- Slew: the global route's estimate saw 3 pins over the limit, the routed
+  database 59: scan flops' QN outputs (SDFHx1) driving long wires in the
+  ingress, crossing and reset synchroniser cells.
+
+The project's own checks on its final netlists pass: utilization, SLVT
+0.0% of 11,084 cells, scan shift through all 23 chains (1,216 shift
+cycles), and the four-state reset simulation (30 control outputs known to
+cycle 400).
+
+Third build of the top: sign-off passes
+---------------------------------------
+
+Run hre_top-final-3, the flow of commit c5ad25a, which adds to the second
+build:
+
+- The partitions' grid halo is 1.8 um, so that the core grid's M5 straps
+  reach the first rail above the redirect (30 via stacks on that rail
+  between x 120 and 280 um, where it had none).
+- The top's own vias are named after it in its DEF before streaming
+  (``flow/scripts/def_via_prefix.py``, 12 vias), so that no partition's via
+  of the same name takes their shapes. A stream of the second build's DEF
+  so renamed matched both partitions' GDS cell for cell, and its M6 had no
+  bend at the markers' places.
+- At global routing a slew margin of 30% (repair_design found 141 nets
+  and put in 222 buffers) and a hold margin of 25 ps (2,056 hold
+  buffers).
+
+Global routing had no overflow after 3 rounds, with setup +94.0 ps and hold
++22.8 ps (FF) after repair. Detailed routing ended clean after nine passes
+in about 80 minutes on eight threads:
+
+::
+
+    violations by pass: 6948, 1192, 976, 56, 30, 14, 12, 12, 0
+
+The flow's routed figures: setup +60.1 ps (SS), hold +10.6 ps (FF), no
+slew or capacitance miss. The full ``signoff run`` of the top, with
+signoff/pending empty for it:
+
+::
+
+    PASS  slack        30 of 30 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed, 1216 s
+    SIGNOFF PASS hre_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  =====================================
+Figure                                 hre_top-final-3
+=====================================  =====================================
+Setup (worst, all modes and corners)   +46.8 ps, func SS: u_egress0/read_ptr[0] to mesh_out0_header[5]
+Setup inside the top                   +146.6 ps, func SS: mesh_in1_valid to u_ingress1's spare clock gate
+Hold (worst)                           +7.1 ps, FF: scan_in[0] to u_slice0/scan_in[0]
+Clock slew at TT                       25.9 ps (limit 60), 0 of 2,154 pins over
+Port skew, core_clk                    19.4 ps at SS (limit 58.8), 0 of 1,697 port registers over
+Data slew                              worst 0.314 ns at SS (limit 0.32), 0 pins over
+Static IR drop                         VDD 2.37% (16.6 mV), VSS 1.82% (12.8 mV), limit 2.4%, both at u_slice1
+Power (TT, test=workload)              71.86 mW, of which the partitions 69.68 mW
+DRC, LVS                               clean (258 rules; 16,425 nets, no open or short)
+Cells, utilization                     13,180 placed, 65.8% of the core with the partitions
+=====================================  =====================================
+
+The worst setup path ends at a mesh output port, whose budget in the
+constraints is 590 ps of output delay:
+
+::
+
+    Startpoint: u_egress0/read_ptr[0]$_SDFFE_PN1P_
+    Endpoint: mesh_out0_header[5] (output port clocked by core_clk)
+         3   11.2830    0.1489    0.1249    0.6415 ^ u_egress0/read_ptr[0]$_SDFFE_PN1P_/QN (SDFHx1_ASAP7_75t_L)
+                        0.0265    0.0004    1.0195 v mesh_out0_header[5] (out)
+                                 -0.5900    1.0663   output external delay
+                                            0.0468   slack (MET)
+
+The VDD drop is 0.03 points under its limit, at slice 1 (158.9, 96.5 um):
+little margin is left there for activity denser than the workload's.
+
+The project's own checks on the final netlists and sign-off's extracted
+parasitics of all three levels:
+
+=======  ==================  ======================  ========================
+Corner   core_clk insertion  Skew (limit 100 ps)     Setup / hold, flat
+         (limit 595 ps)
+=======  ==================  ======================  ========================
+SS       526.5 ps            55.9 ps                 +61.6 ps / +24.6 ps
+TT       402.0 ps            44.0 ps                 not run
+FF       330.3 ps            40.6 ps                 +244.3 ps / +5.6 ps
+=======  ==================  ======================  ========================
+
+The latest sinks are slice 1's SRAM clock pins; the skew fell from 88 to
+94 ps to 41 to 56 ps with the top's register tree built. The flat FF hold
+miss of the first build (-1.9 ps) is gone. Scan shift through all 23
+chains (1,216 shift cycles), the four-state reset simulation (30 control
+outputs known to cycle 400), SLVT (0.0% of 13,180 cells) and utilization
+pass. ``make handoff`` wrote the views of every level from these runs.

@@ -20,3 +20,5 @@ hre_top-early-6,grt,23.3,0.0,9.8,0,-,38790.7
 hre_slice-backend-4,signoff,121.2,0.0,3.9,0,0,3307.1
 hre_redirect-backend-3,signoff,120.3,0.0,6.5,0,0,2794.7
 hre_top-final-1,signoff,6.4,0.0,-29.3,0,0,1682.9
+hre_top-final-2,signoff,74.1,0.0,-1.1,0,4,1612.7
+hre_top-final-3,signoff,46.8,0.0,7.1,0,0,1786.3

@@ -38,16 +38,16 @@ hre_top,bench_requests_per_cycle,8
 hre_top,bench_steady_end_ns,11613.9
 hre_top,bench_steady_start_ns,9261.9
 hre_top,bench_transition_requests_per_cycle,5.793
-hre_top,cell_area_um2,1682.9
+hre_top,cell_area_um2,1786.27
 hre_top,core_area_um2,59130.1
 hre_top,die_area_um2,60336.4
 hre_top,excepted_endpoints,338
 hre_top,exceptions,15
-hre_top,hold_slack_ns,-0.029261
+hre_top,hold_slack_ns,0.007085
 hre_top,max_delays_ns,11.176
 hre_top,period_ns,1.176
-hre_top,power_mw,71.5197
-hre_top,setup_slack_ns,0.006373
+hre_top,power_mw,71.8565
+hre_top,setup_slack_ns,0.046806
 hre_top,synth_cells,5737
 hre_top,timed_endpoints,15168
-hre_top,wire_length_um,302117
+hre_top,wire_length_um,289507

@@ -20,23 +20,21 @@ runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 ## Status
 
 The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34).
-Every level is routed to GDS and has been through the full `signoff run`.
-Both partitions sign off (**SIGNOFF PASS**, built by the flow as of commit
-31a098f). The top (built by the flow as of commit b158ce3) is routed clean
-and passes DRC, LVS, timing in the functional mode, the flat clock check
-and its own scan, four-state, SLVT and utilization checks, but it does not
-sign off: the last delay buffer of each leaf of its register tree drives
-up to 77 clock pins (clock slew 299 ps against 60 ps, and a shift-mode hold
-miss of 29.3 ps at the core reset synchronizer behind one of them), seven
-configuration read-data nets run 150 um from weak drivers (slew up to
-1.144 ns), the VSS drop in the channel is 6.68% against 2.4% (one M6 VSS
-strap there is cut by the redirect's keep-out), and flat hold at FF misses
-by 1.9 ps. Each has its cause and fix in runs/route_top.rst and a row in
-signoff/pending; none is rebuilt yet. The design is therefore **not signed
-off**, and the RTL is **not frozen**: freeze waits for a top that signs
-off, although no run of this pass has called for an RTL change. The last
-RTL change is commit 32af323 (the configuration crossing at power-up,
-runs/rtl_changes.rst).
+Every level is routed to GDS and signs off: **SIGNOFF PASS** for the slice
+(28 checks) and the redirect (27 checks), built by the flow as of commit
+31a098f, and for the top (29 checks), built by the flow as of commit
+c5ad25a (run hre_top-final-3, runs/route_top.rst). signoff/pending is
+empty. The project's own checks pass at every level on the final
+netlists: flat clock insertion and skew at SS, TT and FF, flat timing at SS
+and FF across the three levels, scan shift through every chain, the
+four-state reset simulation, SLVT share and utilization. `make handoff`
+has written the hand-off views of every level from these runs.
+
+**RTL freeze** is declared as of commit 32af323, the last RTL change (the
+configuration crossing at power-up, runs/rtl_changes.rst); no run of this
+pass called for another. From here an RTL change needs a reason from a
+report, a review or a failing test. The outlines at freeze are below the
+table.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -48,22 +46,23 @@ runs/rtl_changes.rst).
 | Mutants caught (slice, redirect) | 85% all, 70% control | slice 26 of 30, 18 of 20; redirect 28 of 30, 20 of 20 | runs/signoff_partitions.rst |
 | Slice sign-off | PASS | **SIGNOFF PASS** (28 checks) | runs/signoff_partitions.rst |
 | Redirect sign-off | PASS | **SIGNOFF PASS** (27 checks) | runs/signoff_partitions.rst |
-| Top sign-off | PASS | SIGNOFF OPEN: 25 checks pass; open ir (VSS), slack (shift-mode hold), clocks (slew), electrical (slew), each in signoff/pending | runs/route_top.rst |
-| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +121.2 / +3.9 ps, redirect +120.3 / +6.5 ps, top +6.4 / +0.3 ps in the functional mode, shift-mode hold -29.3 ps at the core reset synchronizer | runs/signoff_partitions.rst, runs/route_top.rst |
+| Top sign-off | PASS | **SIGNOFF PASS** (29 checks) | runs/route_top.rst |
+| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +121.2 / +3.9 ps, redirect +120.3 / +6.5 ps, top +46.8 / +7.1 ps (both modes) | runs/signoff_partitions.rst, runs/route_top.rst |
 | Grant loop setup, routed slice | at least 60 ps | +121.2 ps (slice WNS); grant region density 61.6% (below 70%) | runs/signoff_partitions.rst |
-| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.18%; top VDD passes, VSS 6.68% (fails) | runs/route_top.rst |
+| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.18%; top VDD 2.37%, VSS 1.82% | runs/signoff_partitions.rst, runs/route_top.rst |
 | DRC, LVS, routing | clean | clean at every level | runs/route_top.rst |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | insertion 500.2 ps (SS), skew 88.0, 92.4 and 94.4 ps (SS, TT, FF) | runs/route_top.rst |
-| Clock slew at the top | 60 ps at TT | 299 ps at the top's reset registers (200 of 2,154 clock pins over) | runs/route_top.rst |
-| Flat setup and hold across the levels | met | SS +20.5 / +8.7 ps; FF hold **-1.9 ps** (redirect egress ports into the top's egress registers) | runs/route_top.rst |
+| core_clk insertion and skew, flat | 595 ps, 100 ps | insertion 526.5 ps (SS), skew 55.9, 44.0 and 40.6 ps (SS, TT, FF) | runs/route_top.rst |
+| Clock slew at the top | 60 ps at TT | 25.9 ps (0 of 2,154 clock pins over) | runs/route_top.rst |
+| Flat setup and hold across the levels | met | SS +61.6 / +24.6 ps; FF +244.3 / +5.6 ps | runs/route_top.rst |
 | SLVT share | at most 35% per level | 0.0% at every level (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
 | Four-state reset simulation | no control output unknown | every level passes (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
 | Scan shift, every chain | pass | slice and redirect 4 chains each, top 23 chains (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
 | Slice cells (plan about 20,000) | | 19,959 synthesized, 23,863 placed | runs/cell_counts.rst, runs/signoff.csv |
 | Redirect cells (plan about 19,000) | | 13,470 synthesized, 20,013 placed | runs/cell_counts.rst, runs/signoff.csv |
-| Top's own cells (plan about 9,000) | | 5,737 synthesized, 11,854 placed | sign-off of the top |
+| Top's own cells (plan about 9,000) | | 5,737 synthesized, 13,180 placed | sign-off of the top |
 
-Outlines at the requirements' starting utilization: slice 92.2 x 86.9 um
+Outlines at freeze (die, and the utilization it gives at the
+requirements' starting values): slice 92.2 x 86.9 um
 (53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 145.3 um (2.86:1, channel
 11.34 um).
 
@@ -71,8 +70,9 @@ The redirect and the top come out well under their planned sizes, because
 they have fewer gates per flop than the plan assumed; no tracker size in the
 accepted range changes that, and nothing is added to reach them.
 
-Open items that are known: the top's sign-off failures above and a new
-top build with their fixes; RTL freeze; the 45 ps between the slice's and the redirect's register arrival inside their
+Open items that are known: the top's margins are thin where they pass
+(VDD drop 2.37% against 2.4% at slice 1, hold +7.1 ps at FF on the scan
+ports into slice 0, flat hold at FF +5.6 ps); the 45 ps between the slice's and the redirect's register arrival inside their
 trees (the top's tree makes up for it at their pins); the mesh deadlock
 between two quads that redirect to each other (a separate message class on
 the mesh is needed; see the specification, section Open items); one mutant
