@@ -2,8 +2,9 @@ Function checks
 ===============
 
 The continuous-integration run (``bash .ci/run``) was last taken on a clean
-clone of commit 663ab13 with nothing built and an empty home folder. It
-ended with exit code 0 after 10 minutes, on an otherwise idle machine. The table below is from the earlier run on commit 2d4e394
+clone of commit f54dcc8 with nothing built and an empty home folder. It
+ended with exit code 0 after 9 minutes, on an otherwise idle machine. The
+table below is from the earlier run on commit 2d4e394
 (17 minutes); the mutant figures have since risen to 28 of 30 at the top.
 
 ==============================  ==================================  ==========
