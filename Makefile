@@ -89,6 +89,34 @@ build/sim/Vhre_tb: $(RTL) $(RTL_INCLUDES) $(BENCH) $(SIM_MODELS)
 sim: build/sim/Vhre_tb
 	scripts/run_bench.sh build/sim/Vhre_tb
 
+# Two-quad bench, with the mesh's redirected class (sim-quads), and the
+# one-class mesh that feeds mesh_out into mesh_in (sim-quads-one-class),
+# which must end in the S3 hang
+QUADS_BUILD ?= build
+QUADS_SEED ?= 1
+QUADS_ARGS ?=
+QUADS_SOURCES := tb/hre_quads_tb.sv $(RTL) $(SIM_MODELS)
+
+.PHONY: sim-quads sim-quads-one-class
+
+$(QUADS_BUILD)/sim_quads/Vhre_quads_tb: $(QUADS_SOURCES) $(RTL_INCLUDES)
+	mkdir -p $(QUADS_BUILD)/sim_quads
+	verilator --binary --timing -j 4 -Irtl -Wno-fatal -DHRE_TWO_CLASSES --Mdir $(QUADS_BUILD)/sim_quads \
+	  --top-module hre_quads_tb $(QUADS_SOURCES) -o Vhre_quads_tb
+
+$(QUADS_BUILD)/sim_quads_one/Vhre_quads_tb: $(QUADS_SOURCES) $(RTL_INCLUDES)
+	mkdir -p $(QUADS_BUILD)/sim_quads_one
+	verilator --binary --timing -j 4 -Irtl -Wno-fatal --Mdir $(QUADS_BUILD)/sim_quads_one \
+	  --top-module hre_quads_tb $(QUADS_SOURCES) -o Vhre_quads_tb
+
+sim-quads: $(QUADS_BUILD)/sim_quads/Vhre_quads_tb
+	$< +seed=$(QUADS_SEED) $(QUADS_ARGS) | tee $(QUADS_BUILD)/sim_quads/run.log
+	grep -q '^BENCH PASS' $(QUADS_BUILD)/sim_quads/run.log
+
+sim-quads-one-class: $(QUADS_BUILD)/sim_quads_one/Vhre_quads_tb
+	$< +seed=$(QUADS_SEED) $(QUADS_ARGS) | tee $(QUADS_BUILD)/sim_quads_one/run.log
+	grep -q '^HANG at cycle' $(QUADS_BUILD)/sim_quads_one/run.log
+
 lint:
 	verilator --lint-only -Wall -Irtl -Wno-DECLFILENAME --top-module hre_top $(RTL) $(SIM_MODELS)
 

@@ -4,7 +4,12 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who got only the requirements and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan against the requirements added cases S1 to S6. The table keeps each
+plan against the requirements added cases S1 to S6. The message classes on
+the mesh were reviewed twice: the plan's change (cases A1 to A5), and the
+detailed design of the redirected path, read by a reviewer who had no part
+in it and got the requirements, the plan and the specification before the
+path's RTL existed (cases B1 to B7); the fixes of B1 to B7 were made before
+that RTL was first committed. The table keeps each
 finding, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs (see the
 verification plan); layout runs are in runs/.
@@ -121,9 +126,13 @@ Findings
        arrivals, so two quads that redirect to each other can deadlock
        through the mesh.
      - high
-     - Open: a separate message class needs a class signal on the mesh ports
-       (specification, section Open items).
-     - not covered; a single-quad bench cannot show it
+     - Redirected requests travel as a second message class on their own
+       links (``mesh_redirect<k>``) and take a path inside the receiving
+       slice that never waits for the mesh (specification, section Message
+       classes on the mesh).
+     - two-quad bench (``make sim-quads-one-class`` hangs on the RTL before
+       the change, ``make sim-quads`` passes, runs/two_quad.rst); two-quad
+       message model and its one-class variant
    * - S4
      - Two requests to one line from the two ports take different delivery
        lanes and are reordered by a stall on one lane.
@@ -145,3 +154,94 @@ Findings
      - Reset assertion is synchronized as well as release, and the one
        registered reset drives both state and port gating.
      - bench ``test=reset_min``
+   * - A1
+     - Redirected requests still wait in the grant stage behind tracker
+       entries of egress-bound requests to their set, so both quads stop
+       taking redirected flits.
+     - high
+     - Redirected requests share no queue, register, tracker entry or replay
+       order with requests that can leave by the mesh; order is kept per
+       line.
+     - two-quad bench ``make sim-quads``; two-quad message model
+   * - A2
+     - An egress reservation held in G starves the replay of a closed region,
+       so a walk ID is never freed.
+     - high
+     - No egress reservation ahead of H; first arrivals may wait for egress.
+     - two-quad message model with replay regions full
+   * - A3
+     - A ready per class on one shared link needs a same-cycle path through
+       the mesh.
+     - high
+     - Each class has its own link with a registered ready and the ``mesh*``
+       budgets.
+     - top sign-off (port budgets); two-quad bench with random back-pressure
+       on every link
+   * - A4
+     - Splitting the crossbar input buffer between the classes cuts the quad
+       to 6.7 requests per cycle.
+     - medium
+     - Redirected requests do not use the crossbar, and its buffers are not
+       split.
+     - bench ``test=workload`` (8.000 requests per cycle); the two-quad
+       run's rate as a figure
+   * - A5
+     - A redirected request must pass a first arrival to its set that waits
+       for egress, which breaks a per-port order read from the interface.
+     - medium
+     - Order within each class by arrival, per line between the classes,
+       and the older request first when both can go.
+     - bench ``test=review`` (case of A5); order checker of the bench
+   * - B1
+     - A walk of set *s* waits for a redirected entry of *s* while that
+       request waits for the walk's completion, when the request enters the
+       redirected grant register after the walk starts or while it is
+       stalled for delivery room.
+     - high
+     - The two are ordered by the end of the walk's tracker wait: a
+       redirected request waits only for a walk whose tracker wait had ended
+       when it entered, and every other walk of its set waits for it; the
+       wait cannot end at the edge at which a request to the set enters.
+     - two-quad bench ``make sim-quads``; bench ``test=review``
+   * - B2
+     - With three quads, a redirected request that waits for a walk still in
+       its tracker wait waits, through a local request queued behind an
+       egress-bound one in a lane register or crossbar buffer, for the mesh.
+     - high
+     - The fix of B1: a redirected request never waits for a walk in its
+       tracker wait.
+     - two-quad message model (third source of redirected requests)
+   * - B3
+     - The set order rule (no passing of an earlier parked request) and the
+       redirected path's rules contradict each other.
+     - medium
+     - The set order rule applies to first arrivals and replays; redirected
+       requests keep order per line (specification, section Order between
+       the classes).
+     - bench order checker; two-quad message model
+   * - B4
+     - Two order statements were false: a redirected request can overtake a
+       crossbar request to its set that was granted earlier, and a straggler
+       can reach its new home after a later request to its line.
+     - low
+     - Reworded: only same-cycle writes into the delivery FIFO are ordered,
+       and the straggler case is named, with its order free.
+     - specification and interface text
+   * - B5
+     - An entry freed at the edge at which a first arrival captures its
+       redirected match would hold that request until the entry is reused.
+     - low
+     - The capture leaves out entries freed at the same edge.
+     - bench ``test=random`` with redirected traffic
+   * - B6
+     - ``mesh_redirect`` after reset and before ``ENABLE`` was not specified.
+     - low
+     - PR follows the slice's intake, like P.
+     - bench ``test=reset``
+   * - B7
+     - The documents claimed a model check that did not exist yet, and the
+       integration notes and the pipeline table were out of date.
+     - low
+     - Documents updated with the model and the tables.
+     - review of the documents
+

@@ -62,11 +62,32 @@ Epoch transition
 
 A quad in transition reports its progress in each slice's ``STATUS``.
 
+Mesh message classes
+--------------------
+
+The quad's mesh ports carry two message classes on separate links, each a
+``valid``/``ready`` pair with a registered ``ready``:
+
+================  =====================  =====================================
+Class             Into the quad          Out of the quad
+================  =====================  =====================================
+first arrival     ``mesh_in<k>``         never
+redirected        ``mesh_redirect<k>``   every request on ``mesh_out<k>``
+================  =====================  =====================================
+
+The chip's mesh must deliver every flit from ``mesh_out<k>`` on
+``mesh_redirect<h[1:0]>`` of quad ``h[6:2]``, where *h* is
+``mesh_out<k>_home``, and must carry the two classes in separate buffers and
+virtual channels all the way, so that a redirected flit never waits behind a
+first arrival. Requesters send only first arrivals, on ``mesh_in``. Within
+each class the mesh must keep the order of flits between one pair of ports.
+With these rules two quads that redirect to each other always drain (the
+two-quad bench and message model show it).
+
 Known limits
 ------------
 
-A redirected request enters its new quad by the same ``mesh_in`` port and
-buffers as a first arrival. Two quads that redirect to each other can
-therefore block each other through a full mesh. The mesh needs a separate
-message class for redirected requests to remove this; the quad does not
-provide one yet.
+A redirected old-epoch straggler can reach its new home after a
+current-epoch request to the same line that its requester sent later; the
+quad cannot see that order, so requesters should not reuse a line across the
+move to the new hash before their earlier requests have been answered.

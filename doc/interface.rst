@@ -74,17 +74,29 @@ Mesh ingress and egress, south edge, ``core_clk``
 
 For each mesh port *k* (0 to 3):
 
-=========================  ===  =====  =============================================
-Port                       Dir  Width  Description
-=========================  ===  =====  =============================================
-``mesh_in<k>_valid``       in   1      request for local slice *k* (intake port 1)
-``mesh_in<k>_ready``       out  1
-``mesh_in<k>_header``      in   64
-``mesh_out<k>_valid``      out  1      request leaving the quad
-``mesh_out<k>_ready``      in   1
-``mesh_out<k>_header``     out  64
-``mesh_out<k>_home``       out  7      the request's home slice in the chip
-=========================  ===  =====  =============================================
+============================  ===  =====  =============================================
+Port                          Dir  Width  Description
+============================  ===  =====  =============================================
+``mesh_in<k>_valid``          in   1      request for local slice *k* (intake port 1,
+                                          first-arrival class)
+``mesh_in<k>_ready``          out  1
+``mesh_in<k>_header``         in   64
+``mesh_redirect<k>_valid``    in   1      request redirected here by another quad, for
+                                          local slice *k* (redirected class)
+``mesh_redirect<k>_ready``    out  1
+``mesh_redirect<k>_header``   in   64
+``mesh_out<k>_valid``         out  1      request leaving the quad (redirected class)
+``mesh_out<k>_ready``         in   1
+``mesh_out<k>_header``        out  64
+``mesh_out<k>_home``          out  7      the request's home slice in the chip
+============================  ===  =====  =============================================
+
+Each link has its own ``valid``/``ready`` pair with a registered ``ready``, and
+the ``mesh*`` budgets apply to all of them. Every request that leaves by
+``mesh_out<k>`` is a redirected request: the chip's mesh must deliver it on
+``mesh_redirect<h[1:0]>`` of the quad ``h[6:2]``, where *h* is
+``mesh_out<k>_home``, and never on a ``mesh_in`` port. First arrivals come only
+on ``mesh_in<k>``. All mesh outputs are driven from flops.
 
 Register ring, ``ring_clk``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -202,6 +214,11 @@ that slice:
   route table entry of quad ``h[6:2]`` in slice *i*.
 * The header leaves unchanged.
 
+A request that enters by ``mesh_redirect<i>`` leaves at ``tag<i>_dlv1``, with
+its header unchanged, whatever the hash gives for it, as described in
+section Walk and rehome below. ``mesh_redirect<i>_ready`` follows the slice's
+intake: it is low after reset until ``ENABLE`` is set and the map is clear.
+
 Every request that enters leaves exactly once, unless a reset erases it.
 
 Order
@@ -212,12 +229,30 @@ Order
   one intake port are granted in arrival order unless they wait behind a
   set: a request to a free set may pass an earlier request of the same port
   to a busy set only by being on the other port.
-* A request never passes an earlier request to its set that is parked or
-  waiting in its slice.
+* A first arrival or replay never passes an earlier request to its set that
+  is parked or waiting in its slice.
 * Requests to different sets, and requests from different slices, have no
   order between them.
 * The order of requests from the two intake ports of one slice to the same
   set in the same cycle is free (the tie rule is in the specification).
+* Redirected requests of one ``mesh_redirect<i>`` port leave in arrival order.
+  They never wait for a first arrival, so a redirected request may pass an
+  earlier first arrival to its set, including one that waits for
+  ``mesh_out``.
+* A first arrival or replay never passes an earlier redirected request to its
+  set in the same slice: it waits in the grant stage until that request has
+  had its output handshake. "Earlier" means that the redirected request
+  reached the redirected grant register before the first arrival reached the
+  grant stage; in the same cycle the first arrival is the older.
+* A rehome command for a set waits until every redirected request to the set
+  that reached the redirected grant register before it has had its output
+  handshake.
+* At ``tag<i>_dlv1``, a redirected request and a request from the crossbar
+  that are written into the delivery FIFO in the same cycle leave with the
+  crossbar's request first. Otherwise they leave in the order they were
+  written, and a redirected request may overtake a crossbar request to its
+  set, which can only be to another line or a straggler of the same line
+  (see the specification, section Order between the classes).
 
 Resources where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -242,17 +277,22 @@ Walk and rehome
 During a transition each slice sends one rehome command per set, 4,096 in
 set order, with at most 8 whose completion has not arrived. A rehome command
 for set *s* is sent only when every request to *s* granted earlier by the
-slice has had its output handshake. Between the command and its completion,
-every request to *s* that reaches the slice parks; after the completion, the
-parked requests leave in park order towards ``h_cur``, and later requests to
-*s* follow them.
+slice has had its output handshake, and every redirected request to *s*
+that reached the redirected grant register before then has had its output
+handshake too. Between the command and its completion, every first arrival
+to *s* that reaches the slice parks; after the completion, the parked
+requests leave in park order towards ``h_cur``, and later first arrivals to
+*s* follow them. A redirected request to *s* leaves either before the
+command or after the completion, never between the two, and it does not
+wait for the parked requests.
 
 Latency
 ~~~~~~~
 
 Without contention (no set conflict, every ready high, free credits), a
-request takes 6 cycles from ``tag<i>_req`` to its output handshake and 7
-from ``mesh_in<k>``, counted between the clock edges of the two handshakes.
+request takes 6 cycles from ``tag<i>_req`` to its output handshake, 7
+from ``mesh_in<k>`` and 4 from ``mesh_redirect<k>``, counted between the
+clock edges of the two handshakes.
 
 Resets
 ------
@@ -305,6 +345,9 @@ Port                           Dir  Width  Description
 ``mesh_valid``                 in   1      flit from P (credit link, 4 entries)
 ``mesh_header``                in   64
 ``mesh_credit``                out  1
+``mesh_redirect_valid``        in   1      redirected flit from PR (credit link, 4)
+``mesh_redirect_header``       in   64
+``mesh_redirect_credit``       out  1
 ``xbr_lane<l>_valid``          out  1      lane *l* to the redirect (credit link, 3)
 ``xbr_lane<l>_header``         out  64
 ``xbr_lane<l>_dest``           out  4      redirect output: ``2j+l`` for lane *l* of
@@ -333,7 +376,8 @@ Port                           Dir  Width  Description
 ``cfg_walk_idle``              out  1      no walk in progress, replay store empty
 ``cfg_walk_epoch``             out  1      epoch of the last finished walk
 ``cfg_pending_zero``           out  2      bit *e*: no request of epoch bit *e* between
-                                           intake and S, parked ones included
+                                           intake and S, parked ones included, and
+                                           no redirected one before its handshake
 ``cfg_intake_open``            out  1      the intake ports accept requests (``ENABLE``
                                            set and map clear done); the top's P follows it
 =============================  ===  =====  =================================================

@@ -96,10 +96,12 @@ set walked                                         send to ``h_cur``
 any other case                                     send to ``h_cur``
 =================================================  =========================
 
-Every request to a set under walk parks, whatever its epoch and home. The
-message model shows why: a request that another quad redirects here into a
-set under walk would otherwise pass a request already parked on that set.
-A replayed request is always sent to ``h_cur``.
+The table governs first arrivals (``tag<i>_req`` and ``mesh_in<i>``). Every
+first arrival to a set under walk parks, whatever its epoch and home. A
+replayed request is always sent to ``h_cur``. Requests redirected here by
+another quad arrive on ``mesh_redirect<i>`` and are never routed again: they
+are delivered to cache slice *i* once no walk of their set is waiting for
+its completion (section Message classes on the mesh).
 
 "Send to a home" means: if the home's quad (bits 6:2) equals this quad
 (bits 6:2 of ``HOME_ID``), the request goes to a local delivery lane of
@@ -129,8 +131,10 @@ gives the epoch fence for free: a current-epoch request never passes an
 old-epoch request to its set in the same slice. Full rate is required only
 without set conflicts.
 
-A request never passes an earlier request to its set that is parked or
-waiting. While a set is under walk, every new request to it parks. Once the
+A first arrival or replay never passes an earlier request to its set that is
+parked or waiting. While a set is under walk, every new first arrival to it
+parks. Redirected requests follow the rules of section Order between the
+classes. Once the
 completion of that walk has arrived, its region takes no more requests, and
 a new request to the set waits in the grant stage until the region has been
 replayed and the walk ID is free. Closing the region this way keeps a stream
@@ -213,6 +217,131 @@ its region has been replayed. A parked request holds no tracker entry; it
 gets one when it is replayed. Replays are sent on the slice's lane 1, taking
 turns with intake port 1.
 
+Message classes on the mesh
+---------------------------
+
+The mesh carries two message classes on separate links, each with its own
+``valid``/``ready`` pair and a registered ``ready``, so neither class can hold
+the other's wires:
+
+* **first arrival** (``mesh_in<k>``): a request sent by a requester to the
+  home under the epoch in its header; the slice takes the routing decision
+  above, and the request may be delivered, parked or sent on;
+* **redirected** (``mesh_redirect<k>``): a request that a remap engine sends
+  to the home under its current epoch (a redirect during a transition, a
+  straggler or a replay). Every request that leaves a quad by ``mesh_out``
+  is of this class, and the chip's mesh delivers it on the home quad's
+  ``mesh_redirect`` port of the home slice (``mesh_out<k>_home`` names both).
+  The receiving slice delivers it to its own cache slice, even where its own
+  hash gives another home, because the sender's walk has already moved the
+  line there. It is never sent on and never parked.
+
+Why: with one class, two quads that redirect to each other deadlock. A
+redirected request would enter by ``mesh_in`` and queue behind first arrivals
+that wait for mesh egress, and each quad's egress waits for the other quad's
+ingress. With two classes, first arrivals may wait for egress, because
+egress waits only on the receiving quad's redirected path, and that path
+never waits for the mesh.
+
+Redirected path
+~~~~~~~~~~~~~~~
+
+The path of slice *k* lies inside ``u_slice<k>`` and shares no queue,
+register, tracker entry, crossbar buffer or replay order with requests that
+can leave by the mesh:
+
+============  ==========  ==================================================
+Stage         Where       Work
+============  ==========  ==================================================
+PR            top         ``mesh_redirect`` ingress register, 2-entry skid
+                          with registered ready, sent to the slice on 4
+                          credits (as P)
+IR            slice       redirected intake, 4 entries fed by credits
+GR            slice       redirected grant register: takes a redirected
+                          tracker entry on entry; leaves into the delivery
+                          FIFO of lane 1 when no walk of its set waits for its
+                          completion and the FIFO has redirected room
+D             slice       delivery FIFO of lane 1, 6 entries: 4 held by the
+                          crossbar's credits, 2 for redirected requests
+============  ==========  ==================================================
+
+Rules of the path:
+
+1. **Own tracker entries.** The slice has 4 redirected tracker entries
+   (set and valid), taken in arrival order when a request enters GR
+   and freed in the same order one cycle after its output handshake on
+   ``tag<k>_dlv1``. A request enters GR only when an entry is free.
+   Four entries cover the entry's life (GR, D, handshake, free
+   register), so the class runs at one request per cycle.
+2. **Walk only, and only an older one.** A request in GR waits for the
+   completion of a walk of its set only if that walk had already ended its
+   tracker wait (step 2 of section Walk) when the request entered GR. Any
+   other walk of the set is younger and waits for the request instead
+   (rule 4). The request does not wait for the replay of the set, for the
+   map, for first arrivals or for any tracker entry of the crossbar lanes.
+   A walk's tracker wait cannot end at the edge at which a request to its set
+   enters GR, so the two are always ordered.
+3. **Later requests wait for it.** A first arrival or replay that enters the
+   grant stage G while a redirected tracker entry holds its set waits in G
+   until that entry is freed; the epoch fence is one case of this. The
+   grant stage takes this as a match vector over the 4 entries, captured when
+   the request enters G and cleared bit by bit as entries are freed, so it
+   adds 4 flop inputs to the grant loop's busy test. The capture leaves out
+   entries freed at the same edge, and entries taken at that edge, which are
+   younger.
+4. **The walk waits for older ones.** A walk's tracker wait (step 2 of
+   section Walk) also waits until no redirected entry that was taken before
+   the wait ended holds the set. So a redirected request reaches the cache
+   slice either before the rehome command of its set or after its
+   completion, never between the two.
+5. **Delivery.** Lane 1's delivery FIFO takes up to two writes a cycle, one
+   from the crossbar and one from GR. When both write in one cycle,
+   the crossbar's request is written first: it left its grant stage at least
+   three cycles earlier than the redirected one, which left GR in
+   the cycle before. An output handshake of a redirected request returns no
+   crossbar credit and sends no retire event to the redirect; it frees the
+   oldest redirected tracker entry.
+6. **Drain.** Each slice's intake counter counts redirected requests from
+   the credit flit into IR until their output handshake, and the top
+   counts them in PR as it counts requests in P.
+
+Why the wait for a walk is safe: a redirected request waits only for a walk
+whose tracker wait is over, and such a walk waits only for its rehome
+command and the cache slice's completion, never for the mesh. A walk still
+in its tracker wait can depend on the mesh, because a request to its set
+that is delivered locally can sit in a lane register or crossbar buffer
+behind a request bound for the mesh; that is why a redirected request never
+waits for such a walk. PR follows the slice's intake like P, so
+``mesh_redirect<k>_ready`` stays low after reset until ``ENABLE`` is set and
+the map is clear. The message model with two quads checks deadlock freedom
+(models document, section Two quads).
+
+Order between the classes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Within each class, requests of one port keep their arrival order. The
+  redirected class never reorders: its path is first in, first out.
+* The set order of section Order (no passing of an earlier parked or waiting
+  request to the set) applies to first arrivals and replays. A redirected
+  request keeps order only per line: it may pass a first arrival to another
+  line of its set, whether that request waits for mesh egress, is parked,
+  or is on its way to delivery lane 1 through the crossbar.
+* One slice never holds a redirected request and an egress-bound request to
+  the same line in one epoch: a line arrives redirected only at its home
+  under the current epoch, and a first arrival leaves by the mesh only if
+  that home is elsewhere. The two-quad message model checks it.
+* The older request goes first when both can go: a first arrival never
+  passes an older redirected request to its set (rule 3), and when both
+  classes write the delivery FIFO in the same cycle the crossbar's request,
+  which left its grant stage earlier, is written first (rule 5).
+* A redirected old-epoch straggler can reach its new home after a current-
+  epoch request to the same line that its requester sent later, since the
+  straggler's first hop is another quad. The quad cannot see that order;
+  the chip's contract (requesters move to the new hash only after every
+  quad reports completion) leaves such a straggler only from requests sent
+  before the move. The cache slice receives the two in delivery order, and
+  their order is free.
+
 Pipeline and latency
 --------------------
 
@@ -229,7 +358,8 @@ G      slice            grant loop, one cycle; loads lane register S, parks, or
 B      redirect         3-entry input buffer per lane (8 lanes)
 X      redirect         one round-robin arbiter per output; crossbar into the
                         output register
-D      slice *j*        delivery FIFO, 4 entries, drives ``tag<j>_dlv<l>``
+D      slice *j*        delivery FIFO, 4 entries (6 on lane 1, two of them for
+                        redirected requests), drives ``tag<j>_dlv<l>``
 E      top              mesh egress FIFO, 4 entries, drives ``mesh_out<k>``
 =====  ===============  ========================================================
 
@@ -243,7 +373,11 @@ tag to a local slice        I H G B X D    6
 tag to the mesh             I H G B X E    6
 mesh to a local slice       P I H G B X D  7
 mesh to the mesh            P I H G B X E  7
+redirected, to the slice    P I G D (own)  4
 ==========================  =============  ======
+
+The redirected path's stages are its own (section Redirected path). E holds
+its head in an output register, so ``mesh_out<k>`` is driven from flops.
 
 The limit is 8 cycles, set by the mesh's request timeout budget.
 
@@ -278,6 +412,7 @@ crossbar lanes       slice S, redirect B  3  S send, B write, X pop, credit
                                              registers on both sides: 3 cycles
 local delivery       redirect X, slice D  4  as above, 3 to 4 cycles
 mesh egress          redirect X, top E    4  as above, 3 to 4 cycles
+redirected intake    top PR, slice IR  4  as the mesh intake: 3 cycles
 ===================  ===============  =====  ====================================
 
 G loads S when S is empty or sending, both known from slice flops, so no
@@ -298,9 +433,10 @@ Drain counting
 
 Three kinds of counter, each with one count per epoch bit value, together
 cover every request inside the quad. The top counts requests in P, from the
-``mesh_in`` handshake until the slice has the flit. Each slice counts
-requests from its intake until S hands them to the redirect, parked requests
-included. The redirect counts them from B until the retire event of their
+``mesh_in`` or ``mesh_redirect`` handshake until the slice has the flit.
+Each slice counts requests from its intake until S hands them to the
+redirect, parked requests included, and redirected requests from their flit
+into IR until their output handshake on ``tag_dlv1``. The redirect counts them from B until the retire event of their
 output handshake. The hand-over between two counters can leave a request
 uncounted for at most one cycle, so the sequencer asks for four consecutive
 zero cycles.
@@ -549,11 +685,5 @@ Open items
 
 The cases below are known and not yet closed in the design.
 
-* Mesh deadlock between quads. A redirected request enters its new quad by
-  the same ``mesh_in`` port and buffers as a first arrival. When two quads
-  redirect to each other and the mesh and the buffers P, I, B and E fill,
-  first arrivals waiting for egress can block redirected requests that could
-  be delivered locally. A separate message class with its own flow control
-  from ``mesh_in`` to local delivery removes it; it needs a class signal on
-  the mesh ports, which the chip's mesh has not defined. The bench's single
-  quad, whose mesh egress always drains, cannot show it.
+* None in the protocol. The mesh deadlock between quads (review case S3)
+  is closed by the message classes above.

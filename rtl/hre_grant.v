@@ -70,6 +70,10 @@ module hre_grant #(
     output wire [11:0]           alloc0_set,
     output wire [11:0]           alloc1_set,
 
+    input  wire [3:0]            redirected_valid,
+    input  wire [47:0]           redirected_sets,
+    input  wire [3:0]            redirected_release,
+
     input  wire                  lane0_credit,
     output wire                  lane0_send,
     output reg  [63:0]           lane0_header,
@@ -144,6 +148,18 @@ module hre_grant #(
     hre_set_match #(.COUNT (ENTRIES)) u_track_p1 (.set (h1_set), .table_sets (tracker_sets), .match (h1_tracker));
     hre_set_match #(.COUNT (ENTRIES)) u_track_replay (.set (hr_set), .table_sets (tracker_sets), .match (hr_tracker));
 
+    // redirected entry compares, without entries released at this edge
+    wire [3:0] h0_redirected;
+    wire [3:0] h1_redirected;
+    wire [3:0] hr_redirected;
+    wire [3:0] redirected_live;
+
+    assign redirected_live = redirected_valid & ~redirected_release;
+
+    hre_set_match #(.COUNT (4)) u_redirected_p0 (.set (h0_set), .table_sets (redirected_sets), .match (h0_redirected));
+    hre_set_match #(.COUNT (4)) u_redirected_p1 (.set (h1_set), .table_sets (redirected_sets), .match (h1_redirected));
+    hre_set_match #(.COUNT (4)) u_redirected_replay (.set (hr_set), .table_sets (redirected_sets), .match (hr_redirected));
+
     // walk register compares
     wire [7:0] h0_walk;
     wire [7:0] h1_walk;
@@ -165,6 +181,7 @@ module hre_grant #(
     reg                 g0_new;
     reg                 g0_map_read;
     reg                 g0_walked;
+    reg  [3:0]          g0_redirected;
 
     reg                 g1_valid;
     reg  [63:0]         g1_header;
@@ -178,12 +195,14 @@ module hre_grant #(
     reg                 g1_new;
     reg                 g1_map_read;
     reg                 g1_walked;
+    reg  [3:0]          g1_redirected;
 
     reg                 gr_valid;
     reg  [63:0]         gr_header;
     reg  [6:0]          gr_home;
     reg  [3:0]          gr_dest;
     reg  [ENTRIES-1:0]  gr_tracker;
+    reg  [3:0]          gr_redirected;
 
     // same-set flags between the slots
     reg                 same01;
@@ -269,9 +288,10 @@ module hre_grant #(
     wire       g0_room;
     wire       g1_room;
 
-    assign g0_busy = |(g0_tracker & tracker_valid);
-    assign g1_busy = |(g1_tracker & tracker_valid);
-    assign gr_busy = |(gr_tracker & tracker_valid);
+    // An earlier redirected request to the set holds the slot too.
+    assign g0_busy = |(g0_tracker & tracker_valid) || |g0_redirected;
+    assign g1_busy = |(g1_tracker & tracker_valid) || |g1_redirected;
+    assign gr_busy = |(gr_tracker & tracker_valid) || |gr_redirected;
 
     assign g0_walk_live = g0_walk & walk_active;
     assign g1_walk_live = g1_walk & walk_active;
@@ -426,14 +446,17 @@ module hre_grant #(
             g0_new <= 1'b0;
             g0_map_read <= 1'b0;
             g0_walked <= 1'b0;
+            g0_redirected <= 4'd0;
             g1_valid <= 1'b0;
             g1_tracker <= {ENTRIES{1'b0}};
             g1_walk <= 8'd0;
             g1_new <= 1'b0;
             g1_map_read <= 1'b0;
             g1_walked <= 1'b0;
+            g1_redirected <= 4'd0;
             gr_valid <= 1'b0;
             gr_tracker <= {ENTRIES{1'b0}};
+            gr_redirected <= 4'd0;
             same01 <= 1'b0;
             same0r <= 1'b0;
             same1r <= 1'b0;
@@ -457,6 +480,11 @@ module hre_grant #(
 
             gr_valid <= move_replay || (gr_valid && !grant_replay);
             gr_tracker <= gr_tracker_next;
+
+            // Entries taken at this edge are younger and are not matched.
+            g0_redirected <= (move0 ? h0_redirected & redirected_live : g0_redirected) & ~redirected_release;
+            g1_redirected <= (move1 ? h1_redirected & redirected_live : g1_redirected) & ~redirected_release;
+            gr_redirected <= (move_replay ? hr_redirected & redirected_live : gr_redirected) & ~redirected_release;
 
             if (move0)
                 same01 <= move1 ? h0_h1 : h0_g1;

@@ -1,6 +1,6 @@
 // Mesh egress FIFO E of one mesh port. It takes the redirect's egress output
-// over a 4-credit link, drives mesh_out and returns a credit and a retire
-// event for every mesh_out handshake.
+// over a 4-credit link, drives mesh_out from flops and returns a credit and
+// a retire event for every mesh_out handshake.
 module hre_mesh_egress (
     input  wire        clk,
     input  wire        rst_n,
@@ -24,84 +24,51 @@ module hre_mesh_egress (
     output reg         ret_epoch
 );
 
-    localparam DEPTH = 4;
     localparam WIDTH = 79;
 
-    reg  [DEPTH-1:0]       write_ptr;
-    reg  [DEPTH-1:0]       read_ptr;
-    reg  [DEPTH-1:0]       entry_valid;
-    wire [DEPTH-1:0]       write_sel;
-    wire [DEPTH-1:0]       pop_sel;
-    wire [WIDTH-1:0]       in_entry;
-    wire [DEPTH*WIDTH-1:0] entries;
-    reg  [WIDTH-1:0]       head_entry;
-    wire                   head_valid;
-    wire                   handshake;
-    integer                j;
+    // The head sits in entry 0 of a shifting FIFO, so mesh_out comes
+    // straight from flops.
+    wire [WIDTH-1:0] head_entry;
+    wire             head_valid;
+    wire             handshake;
 
-    assign in_entry  = {in_idx, in_src, in_home, in_header};
-    assign write_sel = write_ptr & {DEPTH{in_valid}};
-    assign pop_sel   = read_ptr & {DEPTH{handshake}};
+    hre_fifo #(
+        .WIDTH   (WIDTH),
+        .DEPTH   (4),
+        .POINTER (2)
+    ) u_fifo (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .test_enable (test_enable),
+        .push        (in_valid),
+        .push_data   ({in_idx, in_src, in_home, in_header}),
+        .pop         (handshake),
+        .head        (head_entry),
+        .not_empty   (head_valid)
+    );
 
-    // Entry storage
-    genvar k;
-    generate
-        for (k = 0; k < DEPTH; k = k + 1) begin : g_entry
-            wire            entry_clk;
-            reg [WIDTH-1:0] data;
-
-            hre_clock_gate u_gate (
-                .clk         (clk),
-                .enable      (write_sel[k]),
-                .test_enable (test_enable),
-                .gated_clk   (entry_clk)
-            );
-
-            always @(posedge entry_clk) begin
-                data <= in_entry;
-            end
-
-            assign entries[k*WIDTH +: WIDTH] = data;
-        end
-    endgenerate
-
-    // Head read
-    always @(*) begin
-        head_entry = {WIDTH{1'b0}};
-        for (j = 0; j < DEPTH; j = j + 1)
-            head_entry = head_entry | ({WIDTH{read_ptr[j]}} & entries[j*WIDTH +: WIDTH]);
-    end
-
-    assign head_valid = |(entry_valid & read_ptr);
     assign out_valid  = head_valid & rst_n;
     assign out_header = head_entry[63:0];
     assign out_home   = head_entry[70:64];
     assign handshake  = out_valid & out_ready;
 
-    // Pointers, credit and retire event
+    // credit and retire event
     always @(posedge clk) begin
         if (!rst_n) begin
-            write_ptr   <= 4'b0001;
-            read_ptr    <= 4'b0001;
-            entry_valid <= 4'b0000;
-            in_credit   <= 1'b0;
-            ret_valid   <= 1'b0;
+            in_credit <= 1'b0;
+            ret_valid <= 1'b0;
         end else begin
-            if (in_valid)
-                write_ptr <= {write_ptr[2:0], write_ptr[3]};
-            if (handshake)
-                read_ptr <= {read_ptr[2:0], read_ptr[3]};
-            entry_valid <= (entry_valid & ~pop_sel) | write_sel;
-            in_credit   <= handshake;
-            ret_valid   <= handshake;
+            in_credit <= handshake;
+            ret_valid <= handshake;
         end
     end
 
-    // Retire fields are only read with ret_valid, so they load every cycle
     always @(posedge clk) begin
-        ret_src   <= head_entry[72:71];
-        ret_idx   <= head_entry[78:73];
-        ret_epoch <= head_entry[0];
+        if (handshake) begin
+            ret_src   <= head_entry[72:71];
+            ret_idx   <= head_entry[78:73];
+            ret_epoch <= head_entry[0];
+        end
     end
 
 endmodule

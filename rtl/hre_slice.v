@@ -1,6 +1,8 @@
 // Slice partition of the home remap engine. Requests from the cache slice
 // (port 0) and from the mesh (port 1) are hashed and granted against the
 // in-flight set tracker, then sent on two credit lanes to the redirect.
+// Requests that another quad redirected here take their own path to
+// delivery lane 1.
 // During a transition the walker rehomes every set of the cache slice and
 // requests to a set under walk are parked in the replay store.
 `include "hre_defs.vh"
@@ -38,6 +40,10 @@ module hre_slice #(
     input  wire                        mesh_valid,
     input  wire [63:0]                 mesh_header,
     output wire                        mesh_credit,
+
+    input  wire                        mesh_redirect_valid,
+    input  wire [63:0]                 mesh_redirect_header,
+    output wire                        mesh_redirect_credit,
 
     output wire                        xbr_lane0_valid,
     output wire [63:0]                 xbr_lane0_header,
@@ -277,6 +283,7 @@ module hre_slice #(
     wire [7:0]   region_empty;
     wire [7:0]   walk_active;
     wire [7:0]   walk_done;
+    wire [7:0]   walk_cleared;
     wire [7:0]   walk_marked;
     wire [7:0]   walk_free;
     wire [95:0]  walk_sets;
@@ -295,7 +302,7 @@ module hre_slice #(
         .transition    (transition),
         .epoch         (epoch),
         .probe_set     (probe_set),
-        .probe_busy    (probe_busy),
+        .probe_busy    (probe_any),
         .rehome_valid  (rehome_valid),
         .rehome_ready  (tag_rehome_ready),
         .rehome_set    (tag_rehome_set),
@@ -314,6 +321,7 @@ module hre_slice #(
         .region_empty  (region_empty),
         .walk_active   (walk_active),
         .walk_done     (walk_done),
+        .walk_cleared  (walk_cleared),
         .walk_marked   (walk_marked),
         .walk_free     (walk_free),
         .walk_sets     (walk_sets),
@@ -337,6 +345,45 @@ module hre_slice #(
     assign cfg_walk_idle = walk_idle_out;
     assign cfg_walk_epoch = walk_epoch;
     assign cfg_intake_open = intake_open;
+
+    // redirected path
+    wire         probe_any;
+    wire         redirected_probe_busy;
+    wire         redirected_room;
+    wire         redirected_write;
+    wire [63:0]  redirected_header;
+    wire         redirected_handshake;
+    wire         redirected_epoch;
+    wire [3:0]   redirected_valid;
+    wire [47:0]  redirected_sets;
+    wire [3:0]   redirected_release;
+    wire         redirected_credit;
+
+    hre_redirected_path u_redirected (
+        .clk                (core_clk),
+        .rst_n              (rst_n),
+        .test_enable        (test_enable),
+        .open               (intake_open),
+        .flit_valid         (mesh_redirect_valid),
+        .flit_header        (mesh_redirect_header),
+        .flit_credit        (redirected_credit),
+        .walk_active        (walk_active),
+        .walk_done          (walk_done),
+        .walk_cleared       (walk_cleared),
+        .walk_sets          (walk_sets),
+        .delivery_room      (redirected_room),
+        .delivery_write     (redirected_write),
+        .delivery_header    (redirected_header),
+        .delivery_handshake (redirected_handshake),
+        .probe_set          (probe_set),
+        .probe_busy         (redirected_probe_busy),
+        .entry_valid        (redirected_valid),
+        .entry_sets         (redirected_sets),
+        .entry_release      (redirected_release)
+    );
+
+    assign mesh_redirect_credit = redirected_credit && rst_n;
+    assign probe_any = probe_busy || redirected_probe_busy;
 
     // progress map
     wire map0_want;
@@ -465,6 +512,9 @@ module hre_slice #(
         .alloc1         (alloc1),
         .alloc0_set     (alloc0_set),
         .alloc1_set     (alloc1_set),
+        .redirected_valid   (redirected_valid),
+        .redirected_sets    (redirected_sets),
+        .redirected_release (redirected_release),
         .lane0_credit   (lane0_credit),
         .lane0_send     (lane0_send),
         .lane0_header   (xbr_lane0_header),
@@ -482,7 +532,10 @@ module hre_slice #(
     assign xbr_lane0_valid = lane0_send && rst_n;
     assign xbr_lane1_valid = lane1_send && rst_n;
 
-    // delivery lanes
+    // delivery lanes; lane 0 has no redirected writes
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [2:0] lane0_unused;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire dlv0_valid;
     wire dlv1_valid;
     wire dlv0_credit;
@@ -499,6 +552,11 @@ module hre_slice #(
         .in_source     (xbr_dlv0_src),
         .in_index      (xbr_dlv0_idx),
         .in_credit     (dlv0_credit),
+        .redirected_valid     (1'b0),
+        .redirected_header    (64'd0),
+        .redirected_room      (lane0_unused[0]),
+        .redirected_handshake (lane0_unused[1]),
+        .redirected_epoch     (lane0_unused[2]),
         .out_valid     (dlv0_valid),
         .out_ready     (tag_dlv0_ready),
         .out_header    (tag_dlv0_header),
@@ -508,7 +566,9 @@ module hre_slice #(
         .retire_epoch  (xbr_ret0_epoch)
     );
 
-    hre_delivery u_delivery1 (
+    hre_delivery #(
+        .REDIRECTED (1)
+    ) u_delivery1 (
         .clk           (core_clk),
         .rst_n         (rst_n),
         .test_enable   (test_enable),
@@ -517,6 +577,11 @@ module hre_slice #(
         .in_source     (xbr_dlv1_src),
         .in_index      (xbr_dlv1_idx),
         .in_credit     (dlv1_credit),
+        .redirected_valid     (redirected_write),
+        .redirected_header    (redirected_header),
+        .redirected_room      (redirected_room),
+        .redirected_handshake (redirected_handshake),
+        .redirected_epoch     (redirected_epoch),
         .out_valid     (dlv1_valid),
         .out_ready     (tag_dlv1_ready),
         .out_header    (tag_dlv1_header),
@@ -545,6 +610,10 @@ module hre_slice #(
         .send0_epoch   (xbr_lane0_header[0]),
         .send1         (lane1_send),
         .send1_epoch   (xbr_lane1_header[0]),
+        .intake2       (mesh_redirect_valid),
+        .intake2_epoch (mesh_redirect_header[0]),
+        .send2         (redirected_handshake),
+        .send2_epoch   (redirected_epoch),
         .zero          (cfg_pending_zero)
     );
 

@@ -95,6 +95,9 @@ module hre_top #(
     input  wire          mesh_in0_valid,
     output wire          mesh_in0_ready,
     input  wire [63:0]   mesh_in0_header,
+    input  wire          mesh_redirect0_valid,
+    output wire          mesh_redirect0_ready,
+    input  wire [63:0]   mesh_redirect0_header,
     output wire          mesh_out0_valid,
     input  wire          mesh_out0_ready,
     output wire [63:0]   mesh_out0_header,
@@ -104,6 +107,9 @@ module hre_top #(
     input  wire          mesh_in1_valid,
     output wire          mesh_in1_ready,
     input  wire [63:0]   mesh_in1_header,
+    input  wire          mesh_redirect1_valid,
+    output wire          mesh_redirect1_ready,
+    input  wire [63:0]   mesh_redirect1_header,
     output wire          mesh_out1_valid,
     input  wire          mesh_out1_ready,
     output wire [63:0]   mesh_out1_header,
@@ -113,6 +119,9 @@ module hre_top #(
     input  wire          mesh_in2_valid,
     output wire          mesh_in2_ready,
     input  wire [63:0]   mesh_in2_header,
+    input  wire          mesh_redirect2_valid,
+    output wire          mesh_redirect2_ready,
+    input  wire [63:0]   mesh_redirect2_header,
     output wire          mesh_out2_valid,
     input  wire          mesh_out2_ready,
     output wire [63:0]   mesh_out2_header,
@@ -122,6 +131,9 @@ module hre_top #(
     input  wire          mesh_in3_valid,
     output wire          mesh_in3_ready,
     input  wire [63:0]   mesh_in3_header,
+    input  wire          mesh_redirect3_valid,
+    output wire          mesh_redirect3_ready,
+    input  wire [63:0]   mesh_redirect3_header,
     output wire          mesh_out3_valid,
     input  wire          mesh_out3_ready,
     output wire [63:0]   mesh_out3_header,
@@ -326,6 +338,9 @@ module hre_top #(
     wire                       ingress0_valid;
     wire [63:0]                ingress0_header;
     wire                       ingress0_credit;
+    wire                       redirect0_valid;
+    wire [63:0]                redirect0_header;
+    wire                       redirect0_credit;
 
     wire                       egr1_valid;
     wire [63:0]                egr1_header;
@@ -340,6 +355,9 @@ module hre_top #(
     wire                       ingress1_valid;
     wire [63:0]                ingress1_header;
     wire                       ingress1_credit;
+    wire                       redirect1_valid;
+    wire [63:0]                redirect1_header;
+    wire                       redirect1_credit;
 
     wire                       egr2_valid;
     wire [63:0]                egr2_header;
@@ -354,6 +372,9 @@ module hre_top #(
     wire                       ingress2_valid;
     wire [63:0]                ingress2_header;
     wire                       ingress2_credit;
+    wire                       redirect2_valid;
+    wire [63:0]                redirect2_header;
+    wire                       redirect2_credit;
 
     wire                       egr3_valid;
     wire [63:0]                egr3_header;
@@ -368,6 +389,9 @@ module hre_top #(
     wire                       ingress3_valid;
     wire [63:0]                ingress3_header;
     wire                       ingress3_credit;
+    wire                       redirect3_valid;
+    wire [63:0]                redirect3_header;
+    wire                       redirect3_credit;
 
     // Configuration and status
     wire [5:0]   unit_valid;
@@ -474,8 +498,13 @@ module hre_top #(
         .transition         (transition)
     );
 
-    // Intake port 1 of each slice opens with the slice's own intake
+    // Intake port 1 and the redirected intake of each slice open with the
+    // slice's own intake
     wire [3:0] intake_open;
+    wire [7:0] first_empty;
+    wire [7:0] redirect_empty;
+
+    assign ingress_empty = first_empty & redirect_empty;
 
     // Mesh port 0: ingress P and egress E
     hre_mesh_ingress u_ingress0 (
@@ -489,7 +518,21 @@ module hre_top #(
         .out_valid   (ingress0_valid),
         .out_header  (ingress0_header),
         .out_credit  (ingress0_credit),
-        .empty       (ingress_empty[1:0])
+        .empty       (first_empty[1:0])
+    );
+
+    hre_mesh_ingress u_ingress_redirect0 (
+        .clk         (core_clk),
+        .rst_n       (core_rst),
+        .test_enable (test_enable),
+        .open        (intake_open[0]),
+        .in_valid    (mesh_redirect0_valid),
+        .in_ready    (mesh_redirect0_ready),
+        .in_header   (mesh_redirect0_header),
+        .out_valid   (redirect0_valid),
+        .out_header  (redirect0_header),
+        .out_credit  (redirect0_credit),
+        .empty       (redirect_empty[1:0])
     );
 
     hre_mesh_egress u_egress0 (
@@ -524,7 +567,21 @@ module hre_top #(
         .out_valid   (ingress1_valid),
         .out_header  (ingress1_header),
         .out_credit  (ingress1_credit),
-        .empty       (ingress_empty[3:2])
+        .empty       (first_empty[3:2])
+    );
+
+    hre_mesh_ingress u_ingress_redirect1 (
+        .clk         (core_clk),
+        .rst_n       (core_rst),
+        .test_enable (test_enable),
+        .open        (intake_open[1]),
+        .in_valid    (mesh_redirect1_valid),
+        .in_ready    (mesh_redirect1_ready),
+        .in_header   (mesh_redirect1_header),
+        .out_valid   (redirect1_valid),
+        .out_header  (redirect1_header),
+        .out_credit  (redirect1_credit),
+        .empty       (redirect_empty[3:2])
     );
 
     hre_mesh_egress u_egress1 (
@@ -559,7 +616,21 @@ module hre_top #(
         .out_valid   (ingress2_valid),
         .out_header  (ingress2_header),
         .out_credit  (ingress2_credit),
-        .empty       (ingress_empty[5:4])
+        .empty       (first_empty[5:4])
+    );
+
+    hre_mesh_ingress u_ingress_redirect2 (
+        .clk         (core_clk),
+        .rst_n       (core_rst),
+        .test_enable (test_enable),
+        .open        (intake_open[2]),
+        .in_valid    (mesh_redirect2_valid),
+        .in_ready    (mesh_redirect2_ready),
+        .in_header   (mesh_redirect2_header),
+        .out_valid   (redirect2_valid),
+        .out_header  (redirect2_header),
+        .out_credit  (redirect2_credit),
+        .empty       (redirect_empty[5:4])
     );
 
     hre_mesh_egress u_egress2 (
@@ -594,7 +665,21 @@ module hre_top #(
         .out_valid   (ingress3_valid),
         .out_header  (ingress3_header),
         .out_credit  (ingress3_credit),
-        .empty       (ingress_empty[7:6])
+        .empty       (first_empty[7:6])
+    );
+
+    hre_mesh_ingress u_ingress_redirect3 (
+        .clk         (core_clk),
+        .rst_n       (core_rst),
+        .test_enable (test_enable),
+        .open        (intake_open[3]),
+        .in_valid    (mesh_redirect3_valid),
+        .in_ready    (mesh_redirect3_ready),
+        .in_header   (mesh_redirect3_header),
+        .out_valid   (redirect3_valid),
+        .out_header  (redirect3_header),
+        .out_credit  (redirect3_credit),
+        .empty       (redirect_empty[7:6])
     );
 
     hre_mesh_egress u_egress3 (
@@ -644,6 +729,9 @@ module hre_top #(
         .mesh_valid       (ingress0_valid),
         .mesh_header      (ingress0_header),
         .mesh_credit      (ingress0_credit),
+        .mesh_redirect_valid  (redirect0_valid),
+        .mesh_redirect_header (redirect0_header),
+        .mesh_redirect_credit (redirect0_credit),
         .xbr_lane0_valid  (slc0_lane0_valid),
         .xbr_lane0_header (slc0_lane0_header),
         .xbr_lane0_dest   (slc0_lane0_dest),
@@ -716,6 +804,9 @@ module hre_top #(
         .mesh_valid       (ingress1_valid),
         .mesh_header      (ingress1_header),
         .mesh_credit      (ingress1_credit),
+        .mesh_redirect_valid  (redirect1_valid),
+        .mesh_redirect_header (redirect1_header),
+        .mesh_redirect_credit (redirect1_credit),
         .xbr_lane0_valid  (slc1_lane0_valid),
         .xbr_lane0_header (slc1_lane0_header),
         .xbr_lane0_dest   (slc1_lane0_dest),
@@ -788,6 +879,9 @@ module hre_top #(
         .mesh_valid       (ingress2_valid),
         .mesh_header      (ingress2_header),
         .mesh_credit      (ingress2_credit),
+        .mesh_redirect_valid  (redirect2_valid),
+        .mesh_redirect_header (redirect2_header),
+        .mesh_redirect_credit (redirect2_credit),
         .xbr_lane0_valid  (slc2_lane0_valid),
         .xbr_lane0_header (slc2_lane0_header),
         .xbr_lane0_dest   (slc2_lane0_dest),
@@ -860,6 +954,9 @@ module hre_top #(
         .mesh_valid       (ingress3_valid),
         .mesh_header      (ingress3_header),
         .mesh_credit      (ingress3_credit),
+        .mesh_redirect_valid  (redirect3_valid),
+        .mesh_redirect_header (redirect3_header),
+        .mesh_redirect_credit (redirect3_credit),
         .xbr_lane0_valid  (slc3_lane0_valid),
         .xbr_lane0_header (slc3_lane0_header),
         .xbr_lane0_dest   (slc3_lane0_dest),

@@ -36,6 +36,7 @@ module hre_walker (
 
     output wire [7:0]   walk_active,
     output wire [7:0]   walk_done,
+    output wire [7:0]   walk_cleared,
     output wire [7:0]   walk_marked,
     output wire [7:0]   walk_free,
     output wire [95:0]  walk_sets,
@@ -291,6 +292,7 @@ module hre_walker (
 
     assign walk_active = active;
     assign walk_done = done;
+    assign walk_cleared = sent | ({8{pending_clear}} & (8'd1 << pending_id));
     assign walk_marked = marked;
     assign walk_sets = sets;
     assign walk_start = start;
