@@ -6,7 +6,8 @@ walker and replay are written in RTL. The message model follows every request
 of a small quad through an epoch transition as messages between requesters,
 the sequencer, the slices and the cache slices. The pipeline model follows one
 slice cycle by cycle through one transition, with the registers of the grant
-loop. Both are checked by rumur with ``make model``, which runs every
+loop. A third model joins two quads by the mesh to check the two message
+classes. All are checked by rumur with ``make model``, which runs every
 configuration below and fails if a model that must pass finds an error or if a
 variant that must fail does not find its counterexample. Each configuration
 runs in well under the five-minute limit.
@@ -111,14 +112,176 @@ more than one walk ID, the intake skid buffers, epoch-bit stragglers and the
 second transition (the message model covers them), and the exact retire
 latency, which is free between one and any number of cycles.
 
+Two quads
+---------
+
+The model (``model/murphi/hre_quads.m``) checks the two message classes of
+the specification's section Message classes on the mesh. It has two quads of
+one slice each, joined by the mesh in both directions. Each slice has an
+intake of one entry for first arrivals, the grant register, a walker with one
+walk ID, a replay region of one entry, an egress FIFO of one entry and a
+delivery FIFO with one entry of room for each class. Its redirected path has
+an intake of one entry, the redirected grant register and one redirected
+tracker entry. The mesh link into each quad holds one redirected request.
+Requests are values (line and epoch bit) rather than tokens, and requesters
+send without end.
+
+Two lines share set 0, the only set, and move in opposite directions. Line X
+has home quad 0 under matrix 0 and quad 1 under matrix 1, line Y the other
+way round, so in every transition each quad redirects to the other.
+Requesters send with the old epoch to the old home until both quads have
+completed, and then move to the new hash together. Firmware writes ``START``
+into each quad on its own, once the requesters use that quad's current hash
+and no request of the new epoch bit is left anywhere, so one quad may finish
+its transition before the other starts.
+
+Inside a slice the model follows the specification. A first arrival to a set
+under walk parks, or waits while the region is full, and after the
+completion it waits until the walk ID is free. Otherwise it waits while the
+tracker holds its set, or while a redirected entry holds it that was already
+held when the request entered the grant stage, and then takes the routing
+decision. A granted request holds its tracker entry until its output
+handshake, in the egress FIFO or the delivery FIFO. The walker waits for the
+first-arrival entries of its set and for every redirected entry taken before
+its tracker wait ended, sends the rehome, and on the completion moves the
+lines, marks the map and replays the region in order. A redirected request
+takes its entry when it enters the redirected grant register, waits only for
+a walk whose tracker wait had already ended at that moment, until that walk's
+completion, and is delivered to its own cache slice.
+
+This is the smallest size at which the cycle of review case S3 appears. The
+cycle needs two quads whose egress each waits for the other's ingress, so
+each quad must redirect to the other in the same transition, and that takes
+two lines that move in opposite directions. One set is enough, because the
+tracker keeps one request per set in flight: a first arrival to the set
+already waits in the grant stage behind the quad's own egress-bound request
+to that set. One entry per buffer then holds each request of the cycle, and
+with ``ONE_CLASS`` it closes at this size. A second configuration with two
+redirected tracker entries, two replay entries and two delivery entries per
+class checks the age rules between walks and redirected requests with more
+than one entry in play.
+
+The properties are:
+
+* deadlock freedom, by rumur's deadlock detection (no state in which no rule
+  can change the state) and by liveness: from every state, each epoch can be
+  reached with both quads out of transition, the requesters moved and both
+  quads empty;
+* ownership: a request is delivered only to a cache slice that owns its line,
+  at every delivery of either class. A line is in transit between the rehome
+  and the completion;
+* a slice never holds a redirected request and an egress-bound request (in
+  the egress FIFO, in the grant register with a home in the other quad, or
+  parked with its current home in the other quad) to one line with one epoch
+  bit;
+* the map slot of the next transition is clean.
+
+Cover properties make the check fail unless it reaches each of these states:
+both quads in transition with both replay regions full; both quads in
+transition with both egress FIFOs and both mesh links full; a walk that waits
+for a first-arrival tracker entry; a walk that waits for a redirected entry;
+a redirected request that waits for a walk. All five are reached in every
+passing configuration.
+
+=====================================  =======  ========  ====================
+Configuration                          States   Time (s)  Result
+=====================================  =======  ========  ====================
+quads                                  486744   13        pass
+quads, two entries                     2125296  87        pass
+quads, REDIRECT_SKIPS_WALK             491640   12        pass
+quads, ONE_CLASS                       17333    0         deadlock
+quads, REDIRECT_WAITS_TRACKER          239100   2         deadlock
+quads, REDIRECT_WAITS_REPLAY           121752   1         deadlock
+quads, REDIRECT_WAITS_ANY_WALK         73479    1         deadlock
+=====================================  =======  ========  ====================
+
+The variants:
+
+One class (``ONE_CLASS``). Redirected requests enter by the first-arrival
+intake and are routed like first arrivals. Both quads complete the
+transition into epoch 1 with old-epoch requests still inside, to line X in
+quad 0 and to line Y in quad 1, and send them on by egress. In quad 0 a
+request to X waits in the egress FIFO for the link into quad 1 and holds set
+0 in the tracker, and the next request to set 0 waits behind it in the grant
+stage with the intake full. The link holds the first redirected request to
+X, which waits for quad 1's intake. Quad 1 is stuck in the same way on line
+Y, and its link into quad 0 waits for quad 0's intake. This is the S3 cycle:
+redirected requests queue behind first arrivals that wait for egress. Every
+counterexample of five runs had this form. Rumur reports the state from which
+no rule moves, which comes after both walks have finished, but the cycle
+does not depend on the transition. Bench case ``model_one_class``.
+
+Redirected request waits for the tracker (``REDIRECT_WAITS_TRACKER``, review
+A1). A redirected request also waits while a first-arrival entry holds its
+set. Each quad holds an old-epoch request to set 0 in its egress FIFO, and
+the other quad's redirected requests fill its redirected intake and grant
+register behind that entry, with both links full. The wait for a tracker
+entry that can wait for the mesh closes the cycle even with two classes.
+Bench case ``model_redirect_waits_tracker``.
+
+Redirected request waits for the replay (``REDIRECT_WAITS_REPLAY``). A
+redirected request also waits while its set is being replayed. In quad 0 a
+redirected request to Y takes its entry after the completion of set 0, and
+the parked request to X must wait for that older entry before it is replayed
+to quad 1; each waits for the other. The cycle found stays inside one slice
+and needs no mesh link, because a replay may wait for older redirected
+requests; a cycle through the mesh, in which the replay waits for egress, was
+not looked for. Bench case ``model_redirect_waits_replay``.
+
+Redirected request waits for a younger walk (``REDIRECT_WAITS_ANY_WALK``). A
+redirected request waits for any walk of its set whose completion has not
+arrived, also one that took the set after the request took its entry. Quad 1
+completes first and redirects Y to quad 0. The request takes quad 0's
+redirected entry, then quad 0 starts, and its walker takes set 0 and waits for
+that entry, while the request waits for the walk. Bench case
+``model_redirect_waits_any_walk``.
+
+The variant ``REDIRECT_WAITS_ANY_WALK`` follows the first wording of rule 2
+of the specification's section Redirected path: a request in the redirected
+grant register waits while an active walk holds its set, and the rehome
+waits for the redirected entries of its set. Read that way, the two wait for
+each other. The rule now in the specification orders them by the end of the
+walk's tracker wait: a walk still in its tracker wait waits for every
+redirected entry of its set, including those taken during the wait, and a
+redirected request waits only for a walk whose tracker wait had ended when
+it took its entry. The model passes with this rule. Ordering them by the
+moment the walker takes the set instead also passes here, but the design
+review's case B2 shows that it deadlocks with a third quad: the request then
+waits for a walk that waits for a local request queued in a lane behind an
+egress-bound one. The model has two quads and no lanes, so it cannot show B2.
+
+Without the wait for a walk (``REDIRECT_SKIPS_WALK``) the model still passes:
+no property needs it. A line arrives redirected only at its home under the
+sender's current epoch, and the walk of that slice moves only lines whose old
+home it is, so delivery ahead of the rehome does not break ownership. The
+wait stays as the specification states it; it costs latency only.
+
+Left out: the tag and mesh intake ports are one intake, and requesters write
+first arrivals straight into it. The mesh's first-arrival buffer, the
+crossbar, the lane registers, the credits, the cycle timing and the retire
+latency (an entry is freed at the output handshake) are not modelled.
+The model has one set, one walk ID and two lines, so the walker's set order,
+several outstanding walks, the map banks and the route table are not
+checked. Only two quads are modelled; a cycle through three or more quads is
+not checked, although the argument that the redirected path never waits for
+the mesh does not depend on their number. The design's buffer depths (four
+redirected entries, 16-entry regions, 4-entry FIFOs) are not checked; the
+second configuration goes to two entries. A replay waits for every redirected
+entry of its set, a superset of the entries that its grant-stage match holds.
+Order between requests and contract-breaking current-epoch requests are
+left to the message model and the bench. Liveness holds when a good state is reachable, so starvation under
+traffic that never pauses is not covered.
+
 Results
 -------
 
 ``make -C model/murphi model`` with rumur 2025.02.02, four threads, ``cc -O2
 -mcx16``. Times are the checker's run times; the whole target, with rumur and
-the C compiles, took 4 minutes 8 seconds. A variant stops at its first
-counterexample, so its state count changes from run to run with the thread
-schedule.
+the C compiles, took 4 minutes 8 seconds before the two-quad model was added;
+the two-quad configurations alone (``make -C model/murphi quads``) take 2
+minutes 25 seconds. The two-quad configurations are listed in
+their own section. A variant stops at its first counterexample, so its state
+count changes from run to run with the thread schedule.
 
 ===============================  ======  ========  =====================================
 Configuration                    States  Time (s)  Result
