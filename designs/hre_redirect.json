@@ -52,6 +52,7 @@
       "rtl/hre_replay.v",
       "rtl/hre_replay_ram.v",
       "rtl/hre_delivery.v",
+      "rtl/hre_redirected_path.v",
       "rtl/hre_fifo.v",
       "rtl/hre_drain.v",
       "model/hre_ref.sv",

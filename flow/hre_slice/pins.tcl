@@ -6,10 +6,10 @@ set die_width [ord::dbu_to_microns [$die xMax]]
 # North: the tag interface to the cache slice above
 set_io_pin_constraint -region top:* -pin_names [port_names tag_*]
 
-# South, west to east: mesh intake from the P register, the lanes, delivery
+# South, west to east: mesh intakes from the P and PR registers, the lanes, delivery
 # and retire links to the redirect, then configuration, reset and scan from
 # the top's logic
-set split_mesh [expr {0.25 * $die_width}]
+set split_mesh [expr {0.30 * $die_width}]
 set split_xbr [expr {0.80 * $die_width}]
 set_io_pin_constraint -region bottom:0-$split_mesh -pin_names [port_names mesh_*]
 set_io_pin_constraint -region bottom:$split_mesh-$split_xbr -pin_names [port_names xbr_*]

@@ -204,7 +204,7 @@ proc level_placed {} {
   set channel_bottom [expr {[$redirect yMax] + $halo}]
   set channel_top [expr {[$slice yMin] - $halo}]
 
-  # Boxes: the P registers of slices 1 and 2 under the west part of their
+  # Boxes: the P and PR registers of slices 1 and 2 under the west part of their
   # slice (::ingress_share of its width, where pins.tcl puts their mesh
   # input ports); the configuration bus under slice 1's configuration pins,
   # west of slice 2's P registers; the ring node, the crossing and the
@@ -217,7 +217,7 @@ proc level_placed {} {
   set boxes {}
   foreach index {1 2} {
     set box [[$block findInst u_slice$index] getBBox]
-    lappend boxes u_ingress$index [list [$box xMin] $channel_bottom \
+    lappend boxes [list u_ingress$index u_ingress_redirect$index] [list [$box xMin] $channel_bottom \
       [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] $channel_top]
   }
   set slice1 [[$block findInst u_slice1] getBBox]

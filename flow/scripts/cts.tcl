@@ -23,7 +23,9 @@ foreach inst [find_insts fakeram7_*] {
 set cts_nets {}
 set repair_utilization 70
 set leaf_delay_at_loads 0
-set ::hold_margin 10
+# A block's hold reads 4 to 6 ps worse in flat timing than alone, so its
+# repair leaves 16 ps; the top sets its own.
+set ::hold_margin 16
 set ::hold_buffer_percent 30
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl

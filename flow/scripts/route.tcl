@@ -8,7 +8,7 @@ set top_layer $::env(MAX_ROUTING_LAYER)
 set ::grt_setup_margin 10
 set ::grt_utilization 72
 set ::grt_slew_margin 0
-set ::hold_margin 10
+set ::hold_margin 16
 set ::hold_buffer_percent 30
 set ::grt_top_layer $top_layer
 set ::grt_placement_options {}
