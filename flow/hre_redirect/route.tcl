@@ -8,3 +8,6 @@ foreach layer {M2 M4 M6} {
 # Six pins of the egress ports' logic reached 322.4 ps of slew at SS in the
 # first sign-off (limit 320 ps): repair at global routing leaves a fifth spare
 set ::grt_slew_margin 20
+
+# Hold margin as after the tree
+set ::hold_margin 10

@@ -11,7 +11,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.013
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 1.0 -extend_to_boundary
+# M7 pairs every 5.4 um. Sign-off draws a partition's current at its centre
+# along each M6 supply pin, and at 10.8 um the run on those pins to the
+# nearest M7 strap (up to 5.9 um, 1.3 ohm/um) was half of the 16.6 mV VDD
+# drop at slice 1; at 5.4 um the drop is 12.8 mV (1.83%).
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0 -extend_to_boundary
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 25.0 -offset 6.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {M1 M2}

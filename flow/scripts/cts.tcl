@@ -244,7 +244,7 @@ estimate_parasitics -placement
 report_clock_skew
 
 # Timing repair against the built tree. Hold gets a margin (::hold_margin,
-# 10 ps unless the level sets more) because flat timing at the top reads
+# 16 ps unless the level sets its own) because flat timing at the top reads
 # hold inside a block 4 to 6 ps worse than the block alone.
 estimate_parasitics -placement
 repair_design
