@@ -22,8 +22,9 @@ Resets are asserted and released at a random phase between edges.
 
 The bench holds these parts:
 
-* a request source per intake port (``tag<i>_req`` and ``mesh_in<i>``), fed
-  by the run or by a traffic generator;
+* a request source per intake port (``tag<i>_req`` and ``mesh_in<i>``) and
+  per ``mesh_redirect<i>`` port, fed by the run or by a traffic generator;
+  the redirected sources stay idle in every run that does not name them;
 * a sink per output (the eight delivery lanes and four mesh egress ports)
   with a ready probability and a stall switch;
 * a cache-slice model per slice that accepts rehome commands with a random
@@ -63,16 +64,30 @@ each walker from the rehome and done handshakes. It checks the following.
    * - Destination
      - Every output handshake carries a header that is in flight, leaves at a
        port that the routing decision allows, with ``mesh_out<k>_home`` equal
-       to the destination home and the header unchanged.
+       to the destination home and the header unchanged. A request from
+       ``mesh_redirect<i>`` leaves only at ``tag<i>_dlv1``.
    * - Exactly once
      - A header that is not in flight is an error at any output; a request
        still inside after the final drain is an error. Requests inside the
        quad when a core reset takes effect are dropped from the model.
    * - Order per port
      - Requests of one intake port to one set leave in arrival order.
+       Requests of one ``mesh_redirect<i>`` port leave in arrival order,
+       whatever their sets.
    * - Never in flight together
-     - Two requests of one slice to one set leave at least 4 cycles apart,
-       because the second is granted only after the first has retired.
+     - Two first arrivals or replays of one slice to one set leave at least
+       4 cycles apart, because the second is granted only after the first has
+       retired. Redirected requests are left out, since they wait for no
+       first arrival.
+   * - Behind a redirected request
+     - A first arrival or replay never leaves while a redirected request to
+       its set in its slice is still inside that reached the redirected grant
+       register before the first arrival could reach the grant stage. That
+       cycle is taken as certain, two cycles after the ``mesh_redirect<i>``
+       handshake, only when nothing earlier of its port is inside and its
+       port's last output is at least 3 cycles old. The first arrival's
+       grant stage is taken at its earliest, one cycle after a
+       ``tag<i>_req`` handshake and two after ``mesh_in<i>``.
    * - Older first between ports
      - A request that entered the grant stage of its slice before a request
        to the same set on the other port leaves first, even when its own lane
@@ -86,17 +101,29 @@ each walker from the rehome and done handshakes. It checks the following.
        for *s* and its done. An old-epoch request at its old home that is
        delivered there must leave before that rehome command; one sent to its
        new home must leave after the done.
+   * - Map bank
+     - After a ``tag<i>_done`` handshake, a port of slice *i* whose requests
+       left in every cycle from 5 cycles after the done, all to sets of the
+       completed set's bank, may not lose a cycle to the walker until 19
+       cycles after the done; a first lost cycle after that starts the same
+       count for the walker's write. It is judged only where nothing else can
+       make the lost cycle: no other request inside the quad, every
+       ``ready`` of the output high, the request that fills the gap already
+       waiting, no same-set conflict, sets away from the walk, and no other
+       done of the slice in the 64 cycles before.
    * - Latency
-     - No request is faster than 6 cycles from ``tag<i>_req`` or 7 from
-       ``mesh_in<k>``. A slower request is an error when it met no contention
-       (below).
+     - No request is faster than 6 cycles from ``tag<i>_req``, 7 from
+       ``mesh_in<k>`` or 4 from ``mesh_redirect<k>``. A slower request is an
+       error when it met no contention (below); a redirected request and a
+       crossbar request for the same ``tag<i>_dlv1`` cycle contend.
    * - Resets
      - From the sixth ``core_clk`` edge after ``core_rst_n`` falls until the
        fifth after it rises, every ``core_clk`` ``ready`` and ``valid`` of the
        quad is low; the same holds for ``ring_in_ready`` and
        ``ring_out_valid`` from the third ``ring_clk`` edge. No intake
-       handshake happens while ``CTRL.ENABLE`` of the slice is known to be
-       clear or within 256 cycles of the core logic leaving reset.
+       handshake, ``mesh_redirect<i>`` included, happens while
+       ``CTRL.ENABLE`` of the slice is known to be clear or within 256
+       cycles of the core logic leaving reset.
    * - Handshakes
      - A ``valid`` of the quad stays high with its data unchanged until the
        transfer.
@@ -109,7 +136,8 @@ each walker from the rehome and done handshakes. It checks the following.
      - Read values of every register, reserved bits reading zero, unmapped
        addresses reading zero, ``STATUS`` bits, ``DRAIN`` counts and the
        ``SEQ_STATUS`` bits including ``START_ERR``, ``COMPLETE`` and
-       ``DONE_ERR``.
+       ``DONE_ERR``. Redirected requests count as requests of their epoch
+       bit for the ``START`` rule.
 
 Where the timing is left open
 -----------------------------
@@ -121,9 +149,20 @@ level and accepts each outcome that the interface allows.
 * Arbitration under contention. Round robin at a redirect output, the two
   ports of a map bank, port 1 against the replay on lane 1, and ties between
   the ports on one set are not modelled cycle by cycle. The model checks the
-  order rules above instead. The first tie after reset, which the ``review``
-  and ``protocol`` runs set up, and the first turn of each map bank after a
-  core reset, which the ``reset_min`` run sets up, are checked directly.
+  order rules above instead, and the walker's share of a map bank where the
+  ports show it (Map bank above). The first tie after reset, which the
+  ``review`` and ``protocol`` runs set up, and the first turn of each map
+  bank after a core reset, which the ``reset_min`` run sets up, are checked
+  directly.
+* Between the classes. When a redirected request reached its grant register
+  and when a first arrival reached the grant stage are not visible. The
+  model judges their order only where the redirected request was certainly
+  earlier (Behind a redirected request above), and a redirected request may
+  always pass a first arrival. When a walk ended its tracker wait, which
+  decides whether a redirected request to its set goes before the rehome
+  command or after the done, is not visible either, so the model checks only
+  that none leaves between the two; the ``review`` run checks a rehome held
+  back by a redirected request directly.
 * Exact latency is checked only for requests that met no contention: no
   transition or configuration write in flight, no earlier request of the
   slice to the same set within 8 cycles, no other request predicted at the
@@ -163,19 +202,25 @@ the RTL, they take about 33 s together.
        sustained workload: outside a transition, random sets, no slice with
        two requests to one set in flight, the eight requests that reach the
        crossbar in one cycle sent to eight different outputs, every
-       ``ready`` high. The middle 2,000 cycles are measured. Then a
-       transition under the same load with every requester on the old epoch,
-       measured over 1,500 cycles, and a short workload in the new epoch.
-     - R3, R4; the activity for power
+       ``ready`` high. The middle 2,000 cycles are measured. Then 500 cycles
+       of the redirected class alone, a request on every ``mesh_redirect``
+       port in every cycle, measured over 400 cycles. Then a transition
+       under the same load as the first with every requester on the old
+       epoch, measured over 1,500 cycles, and a short workload in the new
+       epoch.
+     - R3, R4, A4; the activity for power
    * - ``+test=random +seed=1``, ``+seed=2``
      - Random traffic of current-epoch requests, stragglers and requests
        sent from other quads, with a third of the sets drawn from eight hot
        sets per slice, so that both ports often meet on one set. Every
        output has a ready probability from 30% to 100% that changes every
-       450 cycles, and one output at a time is stalled. Halfway through,
-       every slice's route table is rewritten under traffic. Flits for other
-       quads and ``DRAIN`` and ``STATUS`` reads run alongside.
-     - R4, R5 (at random)
+       450 cycles, and one output at a time is stalled. Each
+       ``mesh_redirect`` port offers a request of either epoch bit, to the
+       same mix of sets, with a chance from 10% to 60% per cycle that also
+       changes every 450 cycles. Halfway through, every slice's route table
+       is rewritten under traffic. Flits for other quads and ``DRAIN`` and
+       ``STATUS`` reads run alongside.
+     - R4, R5, A5 (at random)
    * - ``+test=epoch +seed=1``, ``+seed=2``
      - A transition right after reset, then two more (seed 1) or one more
        (seed 2) back to back, each after loading the next epoch's matrix.
@@ -186,16 +231,20 @@ the RTL, they take about 33 s together.
        after 1 to 24 (seed 1) or 60 (seed 2) cycles in any order, and outputs
        are stalled for 100 to 300 cycles three times per transition. Seed 1
        offers a request on every port in every cycle throughout, and a
-       ``START`` during the first transition must set ``START_ERR``.
-     - R1, R2, R6, S1, S2
+       ``START`` during the first transition must set ``START_ERR``. Every
+       ``mesh_redirect`` port offers requests of the requesters' epoch bit
+       with a chance of 30% (seed 1) or 15% (seed 2) per cycle, to the same
+       sets, so they meet walks and first arrivals to their sets.
+     - R1, R2, R6, S1, S2, A1, A5
    * - ``+test=config``
      - Reads every register at reset, during the map clear; writes every
-       register with random data including unused bits and reads it back; writes and reads 18 unmapped addresses; forwards flits for
-       other quads throughout with ``ring_out`` at 60% ready. Then
-       ``DONE_ERR`` from a done with an idle walk ID and its clear, ``DRAIN``
-       with requests of both epochs held at their outputs, ``START`` refused
-       while a straggler is held, ``START`` again during a transition, and
-       ``STATUS`` after the walk.
+       register with random data including unused bits, and then with its
+       complement, and reads it back each time; writes and reads 18 unmapped
+       addresses; forwards flits for other quads throughout with
+       ``ring_out`` at 60% ready. Then ``DONE_ERR`` from a done with an idle
+       walk ID and its clear, ``DRAIN`` with requests of both epochs held at
+       their outputs, ``START`` refused while a straggler is held, ``START``
+       again during a transition, and ``STATUS`` after the walk.
      - R8 (ring ``ready``)
    * - ``+test=review``
      - Directed cases: the tie rule on slice 3 (port 0 wins the first tie
@@ -232,8 +281,31 @@ the RTL, they take about 33 s together.
        sends twelve requests to the same bank, which must leave one per
        cycle. Then both ports send twelve requests each to one bank, for
        each bank, and while both still have requests inside, neither port
-       may leave three in a row.
-     - R1, R2, R4, R5, S2, S4, S5
+       may leave three in a row. Then, in each slice and for each bank,
+       ``tag<i>_req`` sends 48 requests to sets of that bank while the done
+       of one held set of that bank is let through: the stream must leave in
+       every cycle from 5 to 19 cycles after the done, and again for 15
+       cycles after the first cycle it leaves to the walker, which must come
+       while the stream runs. In the same transition and in each slice, a
+       redirected request to set 10 held at ``tag<i>_dlv1`` holds back the
+       rehome command for set 10 until it leaves; a redirected request to
+       set 3, whose done is withheld, waits for that done and then for the
+       stalled lane; and the replay of a request parked on set 3 must not
+       leave before it. Then, in each slice, a request parks on each of eight
+       sets, and a redirected request to the set arrives 0 to 7 cycles after
+       the set's done, with its lane stalled; a replay that leaves first must
+       have entered the grant stage before the redirected request reached
+       its grant register. Outside a transition, before the tracker cases:
+       review case A5 on slice 1 (a straggler R0 on ``mesh_in1`` waits for a
+       stalled ``mesh_out``, R1 to its set on ``mesh_redirect1`` leaves on
+       ``tag1_dlv1`` while R0 waits, and a current-epoch request on
+       ``tag1_req`` sent after R1 leaves after both); a first arrival on
+       either port of slice 1 behind a redirected request to its set held at
+       ``tag1_dlv1``; a burst of eight on ``mesh_redirect0`` that leaves one
+       per cycle, the first after 4 cycles; and ``START`` refused while a
+       redirected request of the new epoch's bit waits at ``tag2_dlv1``, and
+       while one waits behind seven others on ``mesh_redirect3``.
+     - R1, R2, R4, R5, S2, S4, S5, A1, A5
    * - ``+test=protocol``
      - The counterexamples of the protocol models (tests/cases), one directed
        case each: an older waiting request against a younger one on the
@@ -259,7 +331,9 @@ the RTL, they take about 33 s together.
        the first cycle after it, and a check that the write was performed
        after the reset; a ring reset alone with a write and a read in the
        node and traffic running on; both resets together; a core reset in
-       the middle of a transition, and a full transition after it.
+       the middle of a transition, and a full transition after it. The
+       ``mesh_redirect`` ports offer requests with a chance of 25% per cycle
+       throughout.
      - R8
    * - ``+test=reset_min +seed=1``, ``+seed=2``
      - A ring reset of 3 ``ring_clk`` cycles, a core reset of 4 ``core_clk``
@@ -269,7 +343,9 @@ the RTL, they take about 33 s together.
        (traffic, flits for other quads and a transition in flight) with a
        minimum core reset, a minimum ring reset followed by a core reset, and
        both together, after which every ``HOME_ID`` and ``SEQ_STATUS`` must
-       read zero and traffic must run again. Right after the last of these
+       read zero and traffic must run again. The ``mesh_redirect`` ports
+       offer requests with a chance of 30% per cycle in these rounds and
+       after them. Right after the last of these
        resets, a transition is started with every walker stopped after its
        first eight sets. In each slice and for each map bank, a
        ``mesh_in<i>`` request and a ``tag<i>_req`` request to two sets of
@@ -280,19 +356,27 @@ the RTL, they take about 33 s together.
 
 R7 belongs to the late change and has no run in the base revision. R10 and
 R11 are layout findings. S3 (mesh deadlock between quads) cannot be shown by
-one quad whose mesh egress always drains.
+one quad whose mesh egress always drains. The two-quad bench
+(``tb/hre_quads_tb.sv``, ``make sim-quads``) shows it, as runs/two_quad.rst
+describes.
 
 The workload prints the figures below. ``requests_per_cycle`` counts output
 handshakes per cycle over the measured window, and ``latency_max_cycles`` is
 the longest intake-to-output count of a request that entered and left in the
 window. The bench fails the run if the rate is below 8.0 or the latency above
-8.
+8, and likewise if the redirected class alone is below 4.0 or slower than 8
+cycles.
 
 =================================  ==================================================
 Figure                             Meaning
 =================================  ==================================================
 ``requests_per_cycle``             output handshakes per cycle, steady window
 ``latency_max_cycles``             longest intake-to-output handshake count
+``redirected_requests_per_cycle``  output handshakes per cycle of the redirected class
+                                   alone, every ``mesh_redirect`` port sending in every
+                                   cycle (at least 4.0, one per slice)
+``redirected_latency_max_cycles``  longest ``mesh_redirect`` to ``tag<i>_dlv1`` count
+                                   in that window (at most 8)
 ``transition_requests_per_cycle``  output handshakes per cycle during a transition
 ``steady_start_ns``                start of the steady window, for the power window
 ``steady_end_ns``                  end of the steady window
@@ -356,53 +440,63 @@ synthesized netlist passes the four-state run.
 Results on the current RTL
 --------------------------
 
-Every run passes. The workload reads ``requests_per_cycle`` 8.000,
-``latency_max_cycles`` 7 and ``transition_requests_per_cycle`` 5.8.
-The runs also pass from all-ones and random initial states (Verilator with
-``--x-initial unique``), as the netlist simulations start, and they reach
-every line of the RTL in Verilator's line coverage.
+Every run passes on the RTL with the message classes, and they take about
+25 s one after another. The workload reads ``requests_per_cycle`` 8.000,
+``latency_max_cycles`` 7, ``redirected_requests_per_cycle`` 4.000,
+``redirected_latency_max_cycles`` 4 and ``transition_requests_per_cycle``
+5.838. Sign-off's coverage check reaches 766 of 766 lines and 340 of 340
+branches. The runs from all-ones and random initial states (Verilator with
+``--x-initial unique``) were last made on the RTL before the message
+classes.
 
 Mutants
 -------
 
 Sign-off draws mutants from the RTL and counts one as caught when a run
 fails or hangs. Measured by ``signoff run --only mutants`` on the current
-bench, the runs catch these mutants in the default draw and in the draw with
-``--seed 2``.
+bench and RTL, the runs catch these mutants.
 
 =============  ==================  =====================
 Draw           All modules         Control logic
 =============  ==================  =====================
 default        28 of 30            18 of 20
-``--seed 2``   28 of 30            19 of 20
+``--seed 2``   29 of 30            20 of 20
 =============  ==================  =====================
 
-The default draw's survivor in map bank 0 of slice 3, which gave port 1
-the first turn after reset, is caught by the first-turn case of the
-``reset_min`` run. The earlier survivors of the seed 2 draw that the ports
-can show are caught by the tracker probes and the map bank cases of the
-``review`` run. The survivors in the table below change nothing that the
-ports can show, or rest on a point that the documents leave open, so no run
-is expected to catch them.
+On the RTL before the message classes, the seed 2 draw left the walker of
+slice 0 winning its map bank whenever it asks, because the interface asked
+only for one win in 16 cycles. The interface now gives the rule exactly
+(section Resources where requests meet), and the map bank walker case of
+the ``review`` run and the model's map bank check both catch it. With it
+that draw read 29 of 30 over all modules and 19 of 20 in control logic.
 
-The seed 2 draw leaves three of them: the drain-zero flags of slice 2
-without reset, the walker of slice 0 winning its map bank whenever it asks,
-and the shift of entry 3 in the lane 0 delivery FIFO of slice 1. Every run
-was made with each of them, in the instance that the draw names. With the
-first and the third, every output of the quad carries the same value at
-every ``core_clk`` and ``ring_clk`` edge as without the mutant. With the
-walker mutant, the outputs differ only during transitions in which dones
-arrive (the ``workload``, ``epoch``, ``protocol``, ``reset`` and
-``reset_min`` runs), and every check still passes.
+On the current RTL, the default draw's survivor in the read-back of a hash
+row of slice 0 (bit 24 held at zero) is caught by the complement pass of
+the ``config`` run. The seed 2 draw's survivor in the replay's compare
+against the redirected tracker entries of slice 0 (set bit 4 inverted) is
+caught by the replay sweep of the ``review`` run, with the redirected
+request arriving in the cycle of the done. The earlier case, with the
+redirected request waiting for the done, does not see it, because there the
+replay leaves only after the redirected request even with the mutant.
+
+The survivors that remain are of the kinds in the table below, which change
+nothing that the ports can show or rest on a point that the documents leave
+open: in the default draw, the reset value of ``sent`` in the mesh ingress
+register of ``mesh_in0``, the test enable of a clock gate, the head of the
+ingress register of ``mesh_in2`` loaded whenever it is free, and the shift
+of entry 5 of the lane 1 delivery FIFO of slice 0; in the seed 2 draw, the
+drain-zero flags of slice 2 without reset. They were not simulated one by
+one against the outputs of the quad, as the earlier ones were.
 
 The slice partition's own draw runs through the same bench, with the
-mutant in all four slices. Its survivor in the tracker compare of port 0
-(one set bit of entry 10 held at one) is caught by the same-port tracker
-probes of the ``review`` run, which bring the draw to 26 of 30 over all
-modules and 18 of 20 in control logic. Three of its other survivors are
-in the table below. Every run was made with and without each of them: with
-the first two, every port of the quad carries the same values in every
-cycle, and with the third only a header whose valid is low differs.
+mutant in all four slices. On the RTL before the message classes, its
+survivor in the tracker compare of port 0 (one set bit of entry 10 held at
+one) is caught by the same-port tracker probes of the ``review`` run, which
+bring the draw to 26 of 30 over all modules and 18 of 20 in control logic.
+Three of its other survivors are in the table below. Every run was made
+with and without each of them: with the first two, every port of the quad
+carries the same values in every cycle, and with the third only a header
+whose valid is low differs.
 
 .. list-table::
    :header-rows: 1
@@ -418,10 +512,13 @@ cycle, and with the third only a header whose valid is low differs.
      - The head then takes a word that is never sent, because the flit
        valid to the slice still comes from the head's valid flag.
    * - Shift of the last entry of a delivery FIFO
-     - Entry 3 has another behind it only when the FIFO holds more than
-       four words. The redirect's output port starts with 4 credits and gets
-       one back for each output handshake of the lane, so that never
-       happens, and the shift is held at zero in the real design too.
+     - The last entry (entry 3 of lane 0, entry 5 of lane 1) has another
+       behind it only when the FIFO holds more words than it has entries.
+       The redirect's output port starts with 4 credits and gets one back
+       for each output handshake of a crossbar request, and lane 1 takes a
+       redirected request only into one of its two entries kept for them, so
+       that never happens, and the shift is held at zero in the real design
+       too.
    * - Reset of a slice's drain-zero flags dropped
      - The first edge of the reset clears the counts, the lane registers
        and P's valid, and the intake ready is already low, so from the
@@ -433,16 +530,6 @@ cycle, and with the third only a header whose valid is low differs.
      - It acts only with ``scan_en`` or ``test_mode`` high. The documents
        give no function at the ports in test mode, so the bench holds both
        low. Only the scan shift simulation of the netlist can show it.
-   * - Walker of a slice winning its map bank whenever it asks
-     - The interface asks only that the walker wins at least once every 16
-       cycles, so winning every time is allowed, and the ports still take
-       turns among themselves. A request then waits a cycle or two in
-       intake for the walker's read and write. That is contention at the
-       map bank, which the real design shows too once the walker has lost
-       15 cycles in a row, so the latency rule does not apply. The walk
-       itself gets ahead, and rehome commands leave earlier. The workload's
-       ``transition_requests_per_cycle`` falls from 5.79 to 5.42 with the
-       mutant in slice 0, a figure for which the documents give no limit.
    * - Write enable of a slice's replay store held high
      - A replay read then also writes a stale park header into the entry
        that it reads. The store returns the old word on a write, so the
