@@ -12,6 +12,7 @@ BENCH := tb/hre_tb.sv model/hre_ref.sv
 SIM_MODELS := $(wildcard tb/models/*.v)
 
 -include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: pictures help ci ci-flow ci-early lock design bench mutants model sim lint
 

@@ -244,4 +244,31 @@ Findings
      - low
      - Documents updated with the model and the tables.
      - review of the documents
+   * - L1
+     - With the late change's skip bit set, a stream of skipping requests to
+       one set keeps the set in the tracker, so the walk of the set never ends
+       its tracker wait and the transition never completes.
+     - high
+     - A skipping request waits in the grant stage while a walk of its set is
+       in its tracker wait, until the rehome command is raised (specification,
+       section Late change: same-home skip).
+     - ECO bench ``test=skip`` (skipping requests to set 610 of slice 0 in
+       every cycle while its walk reaches the set)
+   * - L2
+     - A skipping request that ignores every tracker entry passes an earlier
+       request to its own line on the other lane, because the two lanes reach
+       the cache slice on different delivery ports.
+     - high
+     - A skipping request ignores only its own lane's entries, whose path to
+       the delivery port is first in, first out.
+     - ECO bench ``test=skip`` (one line on both lanes), and the order
+       checker of the reference model
+   * - L3
+     - Refusing every ``CTRL`` write during a transition would also refuse
+       ``ENABLE``, so the ECO revision with the bit clear would differ from
+       the base revision at the ports.
+     - low
+     - Only a write that would change ``SKIP_SAME_HOME`` is refused.
+     - ECO bench ``test=skip`` (``ENABLE`` written during a transition), and
+       every base run on the ECO revision
 

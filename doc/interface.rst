@@ -150,8 +150,11 @@ Slice (unit 0 to 3)
 Address    Name         Acc.  Fields
 =========  ===========  ====  ==========================================================
 0x00       ``CTRL``     RW    bit 0 ``ENABLE``: intake ports may accept requests;
-                              bit 1 ``SKIP_SAME_HOME``: reserved for the late change,
-                              stored and read back, no effect in the base revision
+                              bit 1 ``SKIP_SAME_HOME``: stored and read back, no
+                              effect in the base revision; in the ECO revision
+                              same-home requests skip, and a write that would
+                              change the bit during a transition is refused
+                              (section Same-home skip, ECO revision)
 0x01       ``HOME_ID``  RW    bits 6:0: this slice's home (quad in 6:2, slice in 1:0)
 0x02       ``STATUS``   R/W1C bit 0 map clear busy (R); bit 1 walk busy (R); bit 2 epoch
                               of the last finished walk (R); bit 3 ``DONE_ERR``
@@ -257,19 +260,66 @@ Order
 Resources where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-================================  ==============================================
-Resource                          Outcome
-================================  ==============================================
-a redirect output (delivery lane  round robin over the eight input lanes with a
-or mesh port)                     request for it
-map bank, two ports               the ports take turns, port 0 first after reset
-                                  on each bank; the walker wins at least once
-                                  every 16 cycles
-lane 1 of a slice                 intake port 1 and the replay take turns
-replay store write, two ports     port 0 first, then port 1
-tracker half full                 the lane's requests wait
-replay region full                the request waits until its set is replayed
-================================  ==============================================
+The table gives the outcome wherever requests, or requests and the walker,
+meet on one resource. Where it says that the order is free, the bench must
+accept any order, and the order rules above still hold between requests to
+one set.
+
+=================================  =============================================
+Resource                           Outcome
+=================================  =============================================
+a redirect output (delivery lane   round robin over the eight input lanes with a
+or mesh egress port)               request for it; the lane served first after
+                                   reset is free
+map bank, during a transition      the rule below
+lane 1 of a slice                  intake port 1 and the replay take turns;
+                                   which goes first is free
+replay store, parks from both      port 0's request parks first, then port 1's,
+ports in one cycle                 and they replay in that order
+replay store, a park and a         free; a region takes parks only before the
+replay in one cycle                completion of its walk and is replayed only
+                                   after it, so the two never share a set
+tracker half of a lane full        the lane's requests wait in the grant stage
+                                   until an entry is freed
+replay region full                 the request waits in the grant stage until
+                                   its set is replayed
+redirected tracker entries of a    the next redirected request waits until the
+slice, all four held               oldest entry is freed, one cycle after that
+                                   request's output handshake
+delivery FIFO of ``tag<i>_dlv1``,  the crossbar's request leaves first (Order
+written from the crossbar and      above); the FIFO keeps two entries for
+``mesh_redirect<i>`` in one cycle  redirected requests, so neither class waits
+                                   for the other's room
+=================================  =============================================
+
+Map bank
+^^^^^^^^
+
+The map is read only during a transition. Each bank has three requesters:
+intake port 0, intake port 1 and the walker of its slice. A request asks for
+the bank of its set's parity (set bit 0) in the cycle in which it moves from
+intake towards the grant stage. The walker asks for the bank of a completed
+set twice, once to read the set's word and once to write it back.
+Redirected requests do not read the map. In every cycle each bank is given
+as follows.
+
+1. The walker takes the bank if it asks for it and either no port asks for
+   it, or the walker has been refused in each of the last 15 cycles.
+2. Otherwise a port that asks alone takes the bank. When both ports ask, the
+   one whose turn it is takes it. Each bank keeps its own turn, which is port
+   0's after a core reset and passes to the other port only in a cycle in
+   which both ports asked and one of them took the bank. A cycle that the
+   walker takes leaves the turn where it was.
+3. A port that is refused keeps its request in intake and asks again in the
+   next cycle.
+
+So a walker that asks for a bank that a port wants in every cycle takes it in
+the 16th cycle, and the port keeps the bank for 15 cycles after the walker
+starts to ask. The walker asks at the earliest in the cycle after the
+``tag<i>_done`` handshake. With every ``ready`` high and nothing else in the
+quad, such a port's requests therefore leave in every cycle from 5 to 19
+cycles after the done, and the first cycle that the walker takes shows as a
+cycle in which none leaves.
 
 Walk and rehome
 ~~~~~~~~~~~~~~~
@@ -293,6 +343,41 @@ Without contention (no set conflict, every ready high, free credits), a
 request takes 6 cycles from ``tag<i>_req`` to its output handshake, 7
 from ``mesh_in<k>`` and 4 from ``mesh_redirect<k>``, counted between the
 clock edges of the two handshakes.
+
+Same-home skip (ECO revision)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO revision adds the late change of the specification (section Late
+change: same-home skip). With ``CTRL.SKIP_SAME_HOME`` clear, every port of
+that revision behaves as in the base revision.
+
+* A request skips when it enters slice *i* by ``tag<i>_req`` or
+  ``mesh_in<i>``, ``SKIP_SAME_HOME`` of slice *i* is set, and its line
+  address hashes to ``HOME_ID`` of slice *i* under both matrices. Its epoch
+  bit, the current epoch and whether a transition runs do not matter. It
+  leaves at ``tag<i>_dlv<l>``, where *l* is its intake port, with its header
+  unchanged.
+* A skipping request is never parked. It may leave between the rehome
+  command for its set and the completion, and before the parked requests to
+  its set. The rehome command for a set still waits for every request to the
+  set granted earlier, skipping ones included.
+* Two requests to one line that enter one slice leave in the order in which
+  the slice granted them. A skipping request may pass an earlier request to
+  its set of its own intake port, or for port 1 a replay, only when that
+  request leaves at another output. Against requests of the other port and
+  against earlier redirected requests to its set, the rules of section Order
+  hold unchanged, and requests that do not skip keep every rule of that
+  section, with skipping requests counted like any other.
+* A ``CTRL`` write whose bit 1 differs from the stored bit is refused while
+  a transition runs, from the accepted ``START`` until ``SEQ_STATUS`` shows
+  it over, and while ``STATUS`` bit 1 (walk busy) of the slice is set. A
+  refused write changes neither bit of ``CTRL`` and sets ``SKIP_ERR``,
+  bit 4 of ``STATUS`` (sticky, write 1 to clear; it reads zero in the base
+  revision). Its ring response is the usual write response. A ``CTRL`` write
+  with bit 1 equal to the stored bit is performed at any time.
+* A core reset clears ``SKIP_SAME_HOME`` and ``SKIP_ERR``; a ring reset
+  alone keeps them.
+* The latency without contention is that of section Latency.
 
 Resets
 ------

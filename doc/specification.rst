@@ -680,6 +680,179 @@ are tied low. Clock gates are ICG cells behind ``hre_clock_gate``, with the
 test enable on ``scan_en`` or ``test_mode``. Synchronizers are behind
 ``hre_sync``.
 
+Late change: same-home skip
+---------------------------
+
+Many lines have the same home under both epochs' hashes, and they never
+move during a transition. The late change lets requests to such lines skip
+the walk check and most of the set order, so a transition costs them
+nothing. It is built as a second revision, the ECO revision, on the routed
+database of the base revision. The base RTL stays as it is; the change to
+it is a patch applied to a copy (``make eco-sim`` runs the bench on that
+copy). Both revisions are delivered, because the change waits for an
+ordering review by the coherence team.
+
+The change is enabled per slice by ``CTRL.SKIP_SAME_HOME``, the bit that
+the base revision keeps as a stored spare. With the bit clear, every port
+of the ECO revision behaves exactly as in the base revision.
+
+Which requests skip
+~~~~~~~~~~~~~~~~~~~
+
+A request skips when all of the following hold:
+
+* it is a first arrival at slice *me* (``tag<i>_req`` or ``mesh_in<i>``);
+* ``SKIP_SAME_HOME`` of that slice is set;
+* ``H_0(addr)`` = ``H_1(addr)`` = ``HOME_ID`` of that slice, where ``H_0``
+  and ``H_1`` are the homes under matrix 0 and matrix 1.
+
+Both matrices are used whatever the header's epoch bit *E* and the current
+epoch *c* are, and whether or not a transition runs. So ``h_own`` =
+``h_cur`` = *me* for a request of either epoch, every row of the routing
+decision sends it to its own cache slice, and it leaves at
+``tag<i>_dlv<l>``, with *l* the lane of its port, as it would in the base
+revision. Only its timing and order change. Replays and redirected requests
+never skip.
+
+H compares both homes with ``HOME_ID`` and the grant slot holds the result
+with the request; the grant stage adds the bit, as it stands in that cycle.
+For example, with ``HOME_ID`` = 0x25, a line that both
+matrices hash to 0x25 skips in slice 1 of quad 9, whereas a line hashed to
+0x25 and 0x26 does not, and neither does one hashed to 0x24 under both.
+
+What a skipping request does
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grant stage a skipping request differs from the base revision in
+two ways.
+
+1. **Walk.** It never parks, and it does not wait for a walk of its set,
+   for the walk's completion or for the replay of its region. It waits only
+   while a walk of its set is in its tracker wait (step 2 of section Walk),
+   that is until the walk's rehome command is raised. Without that wait, a
+   stream of skipping requests to one set would keep the set in the tracker,
+   so the walk, and with it the transition, would wait for as long as the
+   stream lasts.
+2. **Own lane.** It does not wait for the tracker entries of its own lane
+   (entries of lane 0 for port 0, of lane 1 for port 1, replays included).
+   A lane is first in, first out from its lane register S through the
+   crossbar buffer B and the crossbar output to the delivery FIFO, and every
+   earlier request to its line on that lane went to the same output, so the
+   skipping request cannot pass one of them.
+
+It still waits for the tracker entries of the other lane, for an earlier
+redirected request to its set (rule 3 of section Redirected path) and for
+an older request to its set in the other port's grant slot (section Order).
+The tracker keeps only sets, and the two lanes reach the cache slice on two
+delivery ports, so requests to one line on both lanes can only be kept in
+order through the set.
+
+With the bit set, the order rule for skipping requests is per line: two
+requests to one line that enter a slice leave in the order in which the
+slice granted them. A skipping request may pass earlier requests to other
+lines of its set in two cases only: requests of its own lane that leave at
+another output (another slice or a mesh egress port), and parked requests of
+its set. A replay of its set granted in the same cycle is not earlier, and
+the two have no order. It may leave between the rehome command of its set and the
+completion. A current-epoch skipping request is therefore not held by the
+epoch fence behind an old-epoch request to its set on its own lane.
+Requests that do not skip keep every rule of section Order, and they wait
+for skipping requests to their set as for any other.
+
+Under fixed matrices and ``HOME_ID`` a line either always skips or never
+does, so a skipping and a non-skipping request never share a line. A write
+of ``HOME_ID`` or of the current epoch's matrix under traffic can change a
+line's class between two of its requests. The order of those two is then
+free, as their homes may differ anyway. Writing the next epoch's matrix
+outside a transition keeps the order, because a line can become skipping
+only if its current home is this slice already, and then both requests go
+to the same delivery lane or wait for each other.
+
+Cases where the two kinds meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the table, S skips and N does not, both are to set *s* of one slice,
+and N is the earlier unless the case says otherwise.
+
+=============================================  =================================================
+Case                                           Outcome
+=============================================  =================================================
+N in flight on S's lane, at another output     S is granted without waiting for N; their order
+(other line)                                   is free
+N in flight on S's lane, at S's output         S is granted without waiting; N leaves first
+(other line)                                   (lane order)
+N in flight on the other lane                  S waits until N's entry is freed after N's
+                                               output handshake; N leaves first
+S in flight, N arrives later                   N waits for S's entry, as in the base revision
+earlier S1 to line L on S2's lane, S2 to L     S2 is granted at once; S1 leaves first (lane
+                                               order)
+earlier S1 to line L on the other lane         S2 waits until S1's entry is freed
+N parked on *s* (walk under way)               S is not parked and may leave before N's replay,
+                                               also between the rehome command and completion
+walk of *s* in its tracker wait                S waits in G until the rehome command of *s* is
+                                               raised, then is granted
+region of *s* closed (completion arrived,      S does not wait; N waits in G as in the base
+not yet replayed)                              revision
+older N in the other port's grant slot         S waits until N leaves the slot (granted or
+                                               parked), then as the rows above
+S and N enter the grant stage together         the tie rule of section Order
+older S in the other port's grant slot         N waits until S is granted, then for S's entry
+earlier redirected request to *s* in flight    S waits until its entry is freed (rule 3)
+replay of *s* on lane 1, S on port 1           S does not wait for the replay's entry; the
+                                               replay waits for S's entry
+replay of *s* in flight, S on port 0           S waits until the replay's entry is freed
+replay of *s* granted in the cycle that S on   both are granted; their order is free (they
+port 0 is                                      are to different lines)
+=============================================  =================================================
+
+Writing the bit
+~~~~~~~~~~~~~~~
+
+``SKIP_SAME_HOME`` can change only while no transition runs and the replay
+store is empty. Otherwise a request parked on line L before the bit is set
+could be passed by a later skipping request to L, which is review case R7.
+A ``CTRL`` write whose bit 1 differs from the stored bit is refused while
+the slice's transition flag is set or its walk is busy (``STATUS`` bit 1).
+The walk stays busy until every walk ID is free, and an ID is freed only
+once its replay region is empty, so this also covers the replay store.
+Seen from the ports, a write that would change the bit is refused from the
+accepted ``START`` until ``SEQ_STATUS`` reports the transition over.
+
+A refused write changes nothing in ``CTRL`` (``ENABLE`` keeps its value too)
+and sets ``SKIP_ERR``, bit 4 of ``STATUS``. ``SKIP_ERR`` is sticky and is
+cleared by writing 1 to it. The ring response of a refused write is the
+usual write response. A ``CTRL`` write whose bit 1 equals the stored bit is
+performed at any time, as in the base revision, so ``ENABLE`` can still be
+written during a transition. A core reset clears both ``SKIP_SAME_HOME``
+and ``SKIP_ERR``. A ring reset alone leaves them as they are.
+
+Implementation
+~~~~~~~~~~~~~~
+
+The change adds no stage and no port. Each grant slot holds one more flag,
+loaded with the request: both homes equal to ``HOME_ID``, compared in H.
+In the grant stage the skip flag is that flag and the bit. The flag masks
+the own lane's half of the tracker match, swaps the slot's walk test for a
+test against the walks still in their tracker wait (the walker's
+``walk_cleared`` vector, already used by the redirected path), and blocks
+the park. The configuration registers gain the refusal test and
+``SKIP_ERR``. The bit's own flop is in the base revision already, so the
+change adds three flops: the two slot flags and ``SKIP_ERR``. Comparing the
+homes in H keeps that compare out of the grant loop, where only one gate
+level joins each busy and walk input. That level is what the base revision's
+60 ps of routed slack in the loop is kept for.
+
+Synthesis restructures most of the grant module for this small change, so
+the routed base database can't take the resynthesized logic cone by cone.
+The patch on the database instead feeds the base logic the signals that the
+change alters. Each of the 17 entries of a slot's own lane is masked with
+the skip flag where the busy test reads it, each of the 8 walk bits that the
+walk test reads drops the walks past their tracker wait, and the park's
+single-input term takes the flag. With the home compare, the refusal and
+``SKIP_ERR``, that comes to 89 gates and three flops. The patch is checked
+against the resynthesized netlist by simulation, register by register,
+before the database is routed.
+
 Open items
 ----------
 
