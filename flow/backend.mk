@@ -23,14 +23,10 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/script
 	export ROUTE_STEP=detail; $(call flow_stage,$*,route,route_detail)
 
 # Fill, final database, DEF, netlist and GDS
-# Post-route repair, for a level that has its own repair edits
-$(FLOW_BUILD)/%/repaired.odb: $(FLOW_BUILD)/%/routed.odb $(BACKEND_STAGE) flow/scripts/repair.tcl flow/%/repair.tcl
-	$(call flow_stage,$*,repair)
-
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb $$(if $$(wildcard flow/$$*/repair.tcl),$(FLOW_BUILD)/$$*/repaired.odb) flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
 	$(call flow_stage,$*,finish)
 
-.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/%/repaired.odb
+.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
 
 # Sign-off of every level, partitions first, then the project's own checks
 # and the hand-off views. Every step runs, and the target fails at the end if

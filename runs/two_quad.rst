@@ -30,8 +30,8 @@ transitions must complete with 4,096 rehome commands per slice. The bench
 stops with ``HANG`` and a dump when no request is delivered or sent to the
 mesh for 2,000 cycles while requests are outstanding.
 
-Result on the current RTL
--------------------------
+Result on the RTL before the change
+----------------------------------
 
 The RTL of commit 626d2004eae6dbec2c2bbb4453e5a313bdb6ff70 has one mesh
 class, so the bench was built without ``HRE_TWO_CLASSES``
@@ -122,13 +122,21 @@ is caught as deliveries at a slice that is neither home. A mesh that holds
 one flit of a hot line back behind the next flit of that line and intake
 port (``+fault=order``) is caught by the order check.
 
+Result with the message classes
+-------------------------------
+
+On the RTL of commit 2af49e3 (mesh classes), with the bench of commit
+79c0183, ``make sim-quads`` passes: seed 1 at 6.120 requests per cycle
+(cycles 8,757 to 37,523) and seed 2 at 6.098, both transitions complete, and
+no check fails. ``make sim-quads-one-class`` on the same RTL, which joins
+``mesh_out`` to the other quad's ``mesh_in`` as a one-class mesh would, hangs
+as before (``HANG at cycle 11110``), so that target passes only when it
+reports the hang.
+
 Not covered
 -----------
 
-The build with ``HRE_TWO_CLASSES`` (``make sim-quads``) needs the
-``mesh_redirect<k>`` ports, which the RTL of this commit does not have. It was compiled only
-against a copy of the top with those ports added and ``ready`` tied low,
-which confirms that it compiles. The check for a walk of the set at the
+The check for a walk of the set at the
 receiving slice was never seen to fail. The bench checks order only per
 line and intake port, and it checks neither the order between the two
 ports of a slice nor the latency. It runs one transition, from epoch 0 to

@@ -2,12 +2,7 @@
 # The GDS is streamed from that DEF by KLayout afterwards.
 
 source $::env(FLOW_DIR)/scripts/open_corners.tcl
-# A level with a post-route repair stage finishes its repaired database
-if {[file exists $flow_dir/$level/repair.tcl]} {
-  open_corners repaired.odb
-} else {
-  open_corners routed.odb
-}
+open_corners routed.odb
 
 # Fill every row. Decap cells carry M1 inside the cell that can break
 # spacing to the routed wires, so only the plain fillers are used.
