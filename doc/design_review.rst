@@ -210,7 +210,9 @@ Findings
      - high
      - The fix of B1: a redirected request never waits for a walk in its
        tracker wait.
-     - two-quad message model (third source of redirected requests)
+     - not covered by a run: the two-quad model has no third quad and no
+       lanes, so it cannot show the cycle (models document, section Two
+       quads); the rule is checked by the cases of B1
    * - B3
      - The set order rule (no passing of an earlier parked request) and the
        redirected path's rules contradict each other.

@@ -544,14 +544,17 @@ scan twin.
 ==============  =====================================================  ==================
 Level           Derivation                                             Die (um)
 ==============  =====================================================  ==================
-hre_slice       (about 3,150 um2 of cells + 1,063 um2 of SRAM) / 53%,  92.2 x 86.9
+hre_slice       (about 3,460 um2 of cells + 1,063 um2 of SRAM) / 53%,  97.4 x 91.8
                 in the plan's 88:83, plus a 1.08 um margin
 hre_redirect    about 2,370 um2 of cells / 50%, height set by the      165.3 x 29.7
                 south strip under it, pins on M4 and M6
-hre_top         4 slices + 3 gaps of 5.4 um + two side strips of       408.9 x 136.6
-                10.8 um; north strip 3.24 um, channel 8.1 um,
-                redirect, south strip 6.48 um
+hre_top         4 slices + 3 gaps of 5.4 um + two side strips of       435.9 x 150.1
+                14.04 um or more; north strip 3.24 um, channel
+                11.34 um, redirect, south strip 11.88 um
 ==============  =====================================================  ==================
+
+The slice's figures are those of the RTL with the redirected path, whose
+synthesis gave 23,214 cells (runs/closure_mesh_classes.rst).
 
 The SRAMs of a slice are 1,063 um2: two map banks of 8.36 x 42.0 um and the
 replay store of 16.72 x 21.6 um. The map banks sit on the slice's west and
@@ -560,7 +563,7 @@ tap), the west one mirrored (MY) so that both banks' pins, which are all on
 the macro's west edge on M4, face the grant logic between them. The replay
 store sits in the southeast corner with its pins facing west. Every channel
 between partitions is under the 12 um limit: 5.4 um between slices and
-8.1 um between the slices and the redirect. The top routes over the redirect
+11.34 um between the slices and the redirect. The top routes over the redirect
 on M7 only.
 
 Clock tree, power and layers

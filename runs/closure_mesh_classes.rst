@@ -147,6 +147,13 @@ A scratch run with the PR registers of slices 1 and 2 in the south strip
 under their slice (their credit link crossing the redirect on M7, which global
 routing used at 1.4%) needed 16 rounds and read -243.2 ps setup and -32.6 ps
 hold at global routing, with clock latency up to 700 ps; better, not closed.
+The first round's overflow of that scratch run is almost the same as the
+build's (14,461, against 14,635), and lies in the same place: the
+configuration bus (``cfg_wdata[*]`` and its repair buffers, about 400
+overflowed gcells each) along the top of the channel, y 50 to 54 um, from x
+220 to 400 um, where it runs east to slices 2 and 3. Moving the PR registers
+does not touch it. The next step is the bus itself: a register stage per
+partition near each slice's configuration pins, or a narrower bus per slice.
 The top is not routed or signed off in this pass.
 
 Status

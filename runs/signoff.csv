@@ -1,38 +1,42 @@
 name,figure,value
 hre_redirect,bench_latency_max_cycles,7
+hre_redirect,bench_redirected_latency_max_cycles,4
+hre_redirect,bench_redirected_requests_per_cycle,4
 hre_redirect,bench_requests_per_cycle,8
 hre_redirect,bench_steady_end_ns,11613.9
 hre_redirect,bench_steady_start_ns,9261.9
-hre_redirect,bench_transition_requests_per_cycle,5.793
-hre_redirect,cell_area_um2,2794.68
+hre_redirect,bench_transition_requests_per_cycle,5.838
+hre_redirect,cell_area_um2,2793.53
 hre_redirect,core_area_um2,4492.71
 hre_redirect,die_area_um2,4909.23
 hre_redirect,excepted_endpoints,0
 hre_redirect,exceptions,3
-hre_redirect,hold_slack_ns,0.00653
+hre_redirect,hold_slack_ns,0.006538
 hre_redirect,period_ns,1.176
-hre_redirect,power_mw,3.91508
-hre_redirect,setup_slack_ns,0.120302
+hre_redirect,power_mw,3.89552
+hre_redirect,setup_slack_ns,0.112705
 hre_redirect,synth_cells,13470
 hre_redirect,timed_endpoints,15386
-hre_redirect,wire_length_um,196347
+hre_redirect,wire_length_um,199308
 hre_slice,bench_latency_max_cycles,7
+hre_slice,bench_redirected_latency_max_cycles,4
+hre_slice,bench_redirected_requests_per_cycle,4
 hre_slice,bench_requests_per_cycle,8
 hre_slice,bench_steady_end_ns,11613.9
 hre_slice,bench_steady_start_ns,9261.9
-hre_slice,bench_transition_requests_per_cycle,5.793
-hre_slice,cell_area_um2,3307.14
-hre_slice,core_area_um2,7636.3
-hre_slice,die_area_um2,8018.65
+hre_slice,bench_transition_requests_per_cycle,5.838
+hre_slice,cell_area_um2,4079.05
+hre_slice,core_area_um2,8533.91
+hre_slice,die_area_um2,8937.83
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,3
-hre_slice,hold_slack_ns,0.003948
+hre_slice,hold_slack_ns,0.009348
 hre_slice,period_ns,1.176
-hre_slice,power_mw,16.4416
-hre_slice,setup_slack_ns,0.121164
-hre_slice,synth_cells,19959
-hre_slice,timed_endpoints,14234
-hre_slice,wire_length_um,145657
+hre_slice,power_mw,16.7988
+hre_slice,setup_slack_ns,0.09754
+hre_slice,synth_cells,23214
+hre_slice,timed_endpoints,16522
+hre_slice,wire_length_um,174858
 hre_top,bench_latency_max_cycles,7
 hre_top,bench_requests_per_cycle,8
 hre_top,bench_steady_end_ns,11613.9

@@ -19,70 +19,59 @@ runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
-The RTL of every level is complete at full size (`TRACKER_ENTRIES` = 34).
-Every level is routed to GDS and signs off: **SIGNOFF PASS** for the slice
-(28 checks) and the redirect (27 checks), built by the flow as of commit
-31a098f, and for the top (29 checks), built by the flow as of commit
-c5ad25a (run hre_top-final-3, runs/route_top.rst). signoff/pending is
-empty. The project's own checks pass at every level on the final
-netlists: flat clock insertion and skew at SS, TT and FF, flat timing at SS
-and FF across the three levels, scan shift through every chain, the
-four-state reset simulation, SLVT share and utilization. `make handoff`
-has written the hand-off views of every level from these runs.
+Redirected requests now travel as a second message class on the mesh
+(`mesh_redirect<k>`, specification section Message classes on the mesh),
+which removes the deadlock between two quads that redirect to each other
+(review case S3). The RTL with this change is commit 2af49e3, later commits
+touch the bench, documents and flow. **RTL freeze is withdrawn** for this
+change; it will be declared again once every level signs off on it.
 
-**RTL freeze** is declared as of commit 32af323, the last RTL change (the
-configuration crossing at power-up, runs/rtl_changes.rst); no run of this
-pass called for another. From here an RTL change needs a reason from a
-report, a review or a failing test. The outlines at freeze are below the
-table.
+On this RTL the function checks pass: all eleven bench runs, the two-quad
+bench (which hangs on the RTL before the change), the message models
+(`make model`), coverage and mutants at the top. The partitions are rebuilt
+and routed from the RTL of 2af49e3 with the flow of 9be4789, and their
+sign-off runs are OPEN on one listed miss each; the slice's miss (a tie cell
+with 256 loads) is fixed in the RTL after that build (the delivery FIFO of
+lane 0 no longer reads its unused redirected inputs) but not rebuilt yet. The
+top is placed and has its clock tree but does **not** route yet (runs/closure_mesh_classes.rst), so the design is **not signed off** on
+this RTL. The last signed-off layout (the whole quad, SIGNOFF PASS at every
+level) is that of the RTL before the change, described in
+runs/route_top.rst and runs/signoff_partitions.rst. signoff/pending lists what
+is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, outside a transition | 8.0 requests per cycle | 8.000 | bench `test=workload` |
-| Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from mesh) | bench `test=workload` |
-| Throughput during a transition | no limit | 5.8 requests per cycle | bench `test=workload` |
-| Line and branch coverage | 90% | 726 of 726 lines, 323 of 323 branches | `signoff run` of the top |
-| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 28 of 30, 19 of 20 (`--seed 2`) | doc/verification.rst |
-| Mutants caught (slice, redirect) | 85% all, 70% control | slice 26 of 30, 18 of 20; redirect 28 of 30, 20 of 20 | runs/signoff_partitions.rst |
-| Slice sign-off | PASS | **SIGNOFF PASS** (28 checks) | runs/signoff_partitions.rst |
-| Redirect sign-off | PASS | **SIGNOFF PASS** (27 checks) | runs/signoff_partitions.rst |
-| Top sign-off | PASS | **SIGNOFF PASS** (29 checks) | runs/route_top.rst |
-| Setup and hold after routing (SS, FF, 5% OCV) | met | slice +121.2 / +3.9 ps, redirect +120.3 / +6.5 ps, top +46.8 / +7.1 ps (both modes) | runs/signoff_partitions.rst, runs/route_top.rst |
-| Grant loop setup, routed slice | at least 60 ps | +121.2 ps (slice WNS); grant region density 61.6% (below 70%) | runs/signoff_partitions.rst |
-| Static IR drop | 0.6% partition, 2.4% top | slice 0.28%, redirect 0.18%; top VDD 2.37%, VSS 1.82% | runs/signoff_partitions.rst, runs/route_top.rst |
-| DRC, LVS, routing | clean | clean at every level | runs/route_top.rst |
-| core_clk insertion and skew, flat | 595 ps, 100 ps | insertion 526.5 ps (SS), skew 55.9, 44.0 and 40.6 ps (SS, TT, FF) | runs/route_top.rst |
-| Clock slew at the top | 60 ps at TT | 25.9 ps (0 of 2,154 clock pins over) | runs/route_top.rst |
-| Flat setup and hold across the levels | met | SS +61.6 / +24.6 ps; FF +244.3 / +5.6 ps | runs/route_top.rst |
-| SLVT share | at most 35% per level | 0.0% at every level (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
-| Four-state reset simulation | no control output unknown | every level passes (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
-| Scan shift, every chain | pass | slice and redirect 4 chains each, top 23 chains (final netlists) | runs/signoff_partitions.rst, runs/route_top.rst |
-| Slice cells (plan about 20,000) | | 19,959 synthesized, 23,863 placed | runs/cell_counts.rst, runs/signoff.csv |
-| Redirect cells (plan about 19,000) | | 13,470 synthesized, 20,013 placed | runs/cell_counts.rst, runs/signoff.csv |
-| Top's own cells (plan about 9,000) | | 5,737 synthesized, 13,180 placed | sign-off of the top |
+| Throughput, outside a transition | 8.0 requests per cycle | 8.000 | bench `test=workload` (commit 79c0183) |
+| Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from `mesh_in`, 4 from `mesh_redirect`) | bench `test=workload` |
+| Redirected class alone | no limit | 4.000 requests per cycle (one per port), latency 4 | bench `test=workload` |
+| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | `make sim-quads`, `make sim-quads-one-class`, runs/two_quad.rst |
+| Throughput during a transition | no limit | 5.838 requests per cycle | bench `test=workload` |
+| Line and branch coverage | 90% | 766 of 766 lines, 340 of 340 branches | `signoff run` of the top, --only coverage |
+| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`) | doc/verification.rst |
+| Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | `make model`, doc/models.rst |
+| Slice sign-off | PASS | **SIGNOFF OPEN**: 26 checks pass; open: slew on 215 pins at SS (714 ps, limit 320), all on one tie cell with 256 loads; setup +97.5 ps, hold +9.3 ps, 16.80 mW | runs/closure_mesh_classes.rst |
+| Redirect sign-off | PASS | **SIGNOFF OPEN**: 25 checks pass; open: clock slew on 2 of 3,293 clock pins (85.5 ps at TT, limit 60); setup +112.7 ps, hold +6.5 ps, 3.90 mW | runs/closure_mesh_classes.rst |
+| Top sign-off | PASS | not run: the top does not route yet on this RTL | runs/closure_mesh_classes.rst |
+| Grant loop setup, routed slice | at least 60 ps | +382.8 ps at placement (ideal clocks); slice WNS at sign-off +97.5 ps, a lower bound for the loop | runs/closure_mesh_classes.rst |
+| Slice cells (plan about 20,000) | | 23,214 synthesized (19,959 before the change) | runs/closure_mesh_classes.rst |
+| Redirect cells (plan about 19,000) | | 13,470 synthesized | runs/cell_counts.rst |
 
-Outlines at freeze (die, and the utilization it gives at the
-requirements' starting values): slice 92.2 x 86.9 um
-(53%), redirect 165.3 x 29.7 um (50%), top 415.4 x 145.3 um (2.86:1, channel
-11.34 um).
+Outlines, derived from the starting utilizations (slice 53%, redirect 50%):
+slice 97.36 x 91.80 um, redirect 165.29 x 29.70 um, top 435.89 x 150.12 um
+(2.90:1, channel 11.34 um, 5.4 um between slices). They join the locked
+limits only when RTL freeze is declared again.
 
-The redirect and the top come out well under their planned sizes, because
-they have fewer gates per flop than the plan assumed; no tracker size in the
-accepted range changes that, and nothing is added to reach them.
-
-Open items that are known: the top's margins are thin where they pass
-(VDD drop 2.37% against 2.4% at slice 1, hold +7.1 ps at FF on the scan
-ports into slice 0, flat hold at FF +5.6 ps); the 45 ps between the slice's and the redirect's register arrival inside their
-trees (the top's tree makes up for it at their pins); the mesh deadlock
-between two quads that redirect to each other (a separate message class on
-the mesh is needed; see the specification, section Open items); one mutant
-of the `--seed 2` draw (the walker winning its map bank whenever it asks),
-which only a rule on map-bank priority that the interface leaves open could
-catch; the late change (not built yet); and the reference model, which
-checks timing exactly only where the specification fixes it and at
-transaction level elsewhere (see the verification plan). `make signoff`
-runs the whole chain; it has run stage by stage in this pass, not as one
-command.
+Open items that are known: the top's global route (33 congestion rounds
+along the channel, whose detours land on clock nets); `make signoff` has not
+run as one command from a clean checkout; the partitions' hold margin (16 ps
+in the slice; the redirect keeps 10 ps because 16 ps reached its hold
+buffer cap); the top's hold buffers on the mesh input ports, which the
+review traced to late P registers but which come from the ports' zero
+minimum input delay under full derate (runs/top_findings.rst); the late
+change (ECO revision) is specified and passes its bench on the patched RTL
+(`make eco-sim`), but its layout stage has run only on a globally routed
+copy; and the reference model, which checks timing exactly only where the
+specification fixes it.
 
 ## Tools
 
@@ -102,7 +91,9 @@ The test command is `bash .ci/run`, which runs `make ci`:
   checks of the placed design against its floorplan and scan targets;
 - `signoff run --early` at every level.
 
-`make sim` runs every bench run on the RTL with Verilator; `make model` runs
+`make sim` runs every bench run on the RTL with Verilator, `make sim-quads`
+the two-quad bench and `make eco-sim` the bench on the ECO revision's
+patched RTL; `make model` runs
 the protocol models.
 
 ## Layout of the repository
