@@ -43,7 +43,9 @@ module hre_delivery #(
 
     assign push_redirected = REDIRECTED != 0 && redirected_valid;
     assign crossbar_word = {1'b0, in_index, in_source, in_header};
-    assign redirected_word = {1'b1, 8'd0, redirected_header};
+    // Without redirected writes the redirected inputs are left unread, so
+    // that synthesis drops them with the constants tied to them.
+    assign redirected_word = REDIRECTED ? {1'b1, 8'd0, redirected_header} : crossbar_word;
 
     // fill count
     reg  [2:0] fill;
@@ -93,7 +95,7 @@ module hre_delivery #(
             always @(posedge entry_clk) begin
                 if (shift)
                     data <= entries[(i+1)*WIDTH +: WIDTH];
-                else if (first_slot && in_valid)
+                else if (REDIRECTED == 0 || (first_slot && in_valid))
                     data <= crossbar_word;
                 else
                     data <= redirected_word;
