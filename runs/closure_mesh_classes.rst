@@ -115,10 +115,10 @@ nets on them and the named pin, but the detailed router's first pass reported
 1,668 violations at 50% and 2,370 at 70% after 14 minutes: it was rerouting
 the whole block. With a full detailed route of the slice taking about 1 hour
 45 minutes on this machine, it was stopped, and the repair stage was taken out
-of the flow again. Both misses stay in signoff/pending. The better fix for
-the slice is upstream: one tie cell a load in its floorplan stage, as the
-top already does, or a delivery FIFO that has no redirected inputs when it
-takes no redirected writes.
+of the flow again. Both misses stay in signoff/pending. The fix for the
+slice is upstream, in the RTL: a delivery FIFO that takes no redirected
+writes now reads no redirected input (commit 253c610, all bench runs pass);
+the slice is to be rebuilt with it.
 
 Top
 ---
