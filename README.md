@@ -11,9 +11,11 @@ top `hre_top`, with 12 SRAMs.
 
 ![hre_top routed](runs/hre_top_routed.png)
 
-The routed top: the four slices along the north edge, the redirect centred
-on the south, the channel and strips between them with the top's own
-logic, and the M7 straps over everything. The placed top, with its modules
+The routed top of the RTL before the message classes (run hre_top-final-3,
+the last layout that signed off at every level): the four slices along the
+north edge, the redirect centred on the south, the channel and strips between
+them with the top's own logic, and the M7 straps over everything. The routed
+partitions' pictures are from this pass. The placed top, with its modules
 coloured, is in runs/hre_top_placed.png; the routed partitions are in
 runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 
@@ -22,8 +24,9 @@ runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
 Redirected requests now travel as a second message class on the mesh
 (`mesh_redirect<k>`, specification section Message classes on the mesh),
 which removes the deadlock between two quads that redirect to each other
-(review case S3). The RTL with this change is commit 2af49e3, later commits
-touch the bench, documents and flow. **RTL freeze is withdrawn** for this
+(review case S3). The RTL with this change is commit 2af49e3, with one fix
+from sign-off in commit 253c610; the other later commits touch the bench,
+documents and flow. **RTL freeze is withdrawn** for this
 change; it will be declared again once every level signs off on it.
 
 On this RTL the function checks pass: all eleven bench runs, the two-quad
@@ -33,8 +36,9 @@ and routed from the RTL of 2af49e3 with the flow of 9be4789, and their
 sign-off runs are OPEN on one listed miss each; the slice's miss (a tie cell
 with 256 loads) is fixed in the RTL after that build (the delivery FIFO of
 lane 0 no longer reads its unused redirected inputs) but not rebuilt yet. The
-top is placed and has its clock tree but does **not** route yet (runs/closure_mesh_classes.rst), so the design is **not signed off** on
-this RTL. The last signed-off layout (the whole quad, SIGNOFF PASS at every
+top is placed and has its clock tree but does **not** route yet
+(runs/closure_mesh_classes.rst), so the design is **not signed off** on this
+RTL. The last signed-off layout (the whole quad, SIGNOFF PASS at every
 level) is that of the RTL before the change, described in
 runs/route_top.rst and runs/signoff_partitions.rst. signoff/pending lists what
 is open.
