@@ -159,7 +159,11 @@ The top is not routed or signed off in this pass.
 Status
 ------
 
-See the README for what is closed. Not run in this pass: the top's detailed
+See the README for what is closed. ``bash .ci/run`` passed on a clean clone
+of 2fcca8d in 11 minutes with an empty HOME (mutants at the top: every
+item passed, with survivors of kinds already listed in the verification
+plan). The ECO revision's bench (``make eco-sim``) passes all 21 runs on the
+RTL of 253c610. Not run in this pass: the top's detailed
 routing, GDS and sign-off, the flat checks over the three levels, the scan
 shift and four-state checks on the new netlists, and ``make signoff`` from a
 clean checkout.
