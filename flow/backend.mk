@@ -11,7 +11,7 @@ flow-final: $(foreach level,$(FLOW_LEVELS),flow-final-$(level))
 $(foreach level,$(FLOW_LEVELS),$(eval flow-final-$(level): $(FLOW_BUILD)/$(level)/final.gds))
 
 # Clock tree and repair against it
-$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(BACKEND_STAGE) flow/scripts/cts.tcl $(call level_script,cts)
+$(FLOW_BUILD)/%/cts.odb: $(FLOW_BUILD)/%/placed.odb $(BACKEND_STAGE) flow/scripts/cts.tcl flow/scripts/compact_leaves.tcl $(call level_script,cts)
 	$(call flow_stage,$*,cts)
 
 # Global routing, where overflow and timing are judged before detailed routing

@@ -52,9 +52,33 @@ set trunk_buffer BUFx12_ASAP7_75t_L
 # ungated registers, which then hung on its wire repair buffers and on
 # delay buffers of up to 76 clock pins each (299 ps of clock slew at TT)
 set register_root_buffer BUFx10_ASAP7_75t_L
-insert_buffer -load_pins $register_pins -buffer_cell $register_root_buffer -location [list $tap_x $channel_y] \
+
+# The registers in the south strip under the redirect (the PR registers of
+# slices 1 and 2 and the E registers) get a root of their own in the strip,
+# fed straight down from the tap across the redirect. From the channel's
+# root the builder's tree reached them by wires that global routing
+# detoured round the redirect: one leaf's first delay buffer read 108.6 ps
+# at FF behind a 4 um wire, and hold between two bits of one credit counter
+# was -70.1 ps.
+set south_limit [[$redirect getBBox] yMin]
+set south_pins {}
+set north_pins {}
+foreach name $register_pins {
+  set inst [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+  if {[lindex [$inst getLocation] 1] < $south_limit} {
+    lappend south_pins $name
+  } else {
+    lappend north_pins $name
+  }
+}
+set south_y [expr {[ord::dbu_to_microns $south_limit] / 2}]
+insert_buffer -load_pins $north_pins -buffer_cell $register_root_buffer -location [list $tap_x $channel_y] \
   -buffer_name clk_top_registers -net_name clknet_top_registers
-set register_root [driver_of [lindex $register_pins 0]]
+set register_root [driver_of [lindex $north_pins 0]]
+insert_buffer -load_pins $south_pins -buffer_cell $register_root_buffer -location [list $tap_x $south_y] \
+  -buffer_name clk_top_south -net_name clknet_top_south
+set south_root [driver_of [lindex $south_pins 0]]
+puts "Register roots: [llength $north_pins] clock pins from the channel, [llength $south_pins] from the south strip"
 
 insert_buffer -load_pins [list u_redirect/core_clk] -buffer_cell $trunk_buffer -location [list $tap_x $channel_y] \
   -buffer_name clk_branch_redirect -net_name clknet_branch_redirect
@@ -69,7 +93,7 @@ foreach side {west east} pair {{u_slice0 u_slice1} {u_slice2 u_slice3}} {
 }
 
 # Tap at the centre, driving the four branch buffers
-set tap_loads [lmap inst [concat $branches [list $register_root]] {string cat [$inst getName] /A}]
+set tap_loads [lmap inst [concat $branches [list $register_root $south_root]] {string cat [$inst getName] /A}]
 insert_buffer -load_pins $tap_loads -buffer_cell $trunk_buffer -location [list $tap_x $channel_y] \
   -buffer_name clk_tap -net_name clknet_tap
 
@@ -125,9 +149,10 @@ proc gated_nets {root_net} {
   return $found
 }
 set register_net [[$register_root findITerm Y] getNet]
+set south_net [[$south_root findITerm Y] getNet]
 set ring_net [[$block findBTerm ring_clk] getNet]
 set cts_nets {}
-foreach net [concat $register_net [gated_nets $register_net] $ring_net [gated_nets $ring_net]] {
+foreach net [concat $register_net [gated_nets $register_net] $south_net [gated_nets $south_net] $ring_net [gated_nets $ring_net]] {
   lappend cts_nets [$net getName]
 }
 
@@ -139,76 +164,12 @@ set cts_nets [join $cts_nets]
 # its topology, and at the top those lie over the partitions, so
 # legalisation left them up to 66 um from their registers' centre and 80 um
 # from the farthest, for clock slew up to 121 ps at the registers (SS,
-# placement parasitics) behind a BUFx12 with 25 ps at its output. Each
-# net that clocks registers is split here into groups of at most 16 sinks
-# within 25 um (x plus y), split at the median along the longer side, and
-# each group gets a buffer at its centre, driven from the net.
-proc sink_groups {sinks} {
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= 16 && $width + $height <= 25.0} {
-    return [list $sinks]
-  }
-  set index [expr {$width >= $height ? 1 : 2}]
-  set sorted [lsort -real -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]]] [sink_groups [lrange $sorted $half end]]]
-}
+# placement parasitics) behind a BUFx12 with 25 ps at its output. Every
+# register net is split (groups of 16 sinks within 25 um, each with a buffer
+# at its centre: flow/scripts/compact_leaves.tcl).
+source $::env(FLOW_DIR)/scripts/compact_leaves.tcl
 proc level_tree_built {} {
-  set block [ord::get_db_block]
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set sinks {}
-    foreach pin [$net getITerms] {
-      set master [[$pin getInst] getMaster]
-      if {[$pin isInputSignal] && [string match SDFH* [$master getName]] && [[$pin getMTerm] getName] eq "CLK"} {
-        set box [$pin getBBox]
-        lappend sinks [list [[$pin getInst] getName]/CLK \
-          [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-          [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-      }
-    }
-    if {[llength $sinks]} {
-      lappend nets $net $sinks
-    }
-  }
-  set groups_made 0
-  set nets_split 0
-  foreach {net sinks} $nets {
-    set groups [sink_groups $sinks]
-    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
-    set driver_x [ord::dbu_to_microns $driver_x]
-    set driver_y [ord::dbu_to_microns $driver_y]
-    if {[llength $groups] == 1} {
-      set group [lindex $groups 0]
-      set far 0.0
-      foreach sink $group {
-        set far [expr {max($far, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
-      }
-      if {$far <= 25.0} {
-        continue
-      }
-    }
-    incr nets_split
-    foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-      insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell BUFx4f_ASAP7_75t_L \
-        -location [list $x $y] -buffer_name clkleaf -net_name clknet_leaf
-      incr groups_made
-    }
-  }
-  detailed_placement
-  puts "Compact leaves: $nets_split nets split into $groups_made leaf buffers"
+  compact_leaves
 }
 
 # After the tree: the partitions' registers and the top's own balanced to
@@ -245,11 +206,18 @@ proc partition_register_arrivals {} {
   return $arrivals
 }
 
-# Mean clock arrival at the top's own registers
-proc top_register_mean {} {
+# Mean clock arrival at the top's own registers: all of them, or those on
+# one side of the redirect's south edge (north, south)
+proc top_register_mean {{side all}} {
+  global south_limit
   set own {}
   foreach pin [get_pins -of_objects [all_registers -clock core_clk] -filter "is_clock"] {
-    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set south [expr {[lindex [$inst getLocation] 1] < $south_limit}]
+    if {$side eq "all" || ($side eq "south") == $south} {
       lappend own [get_property $pin arrival_max_rise]
     }
   }
@@ -274,7 +242,7 @@ proc pin_nets_default_rule {} {
 }
 
 proc level_tree_done {} {
-  global partition_pins register_root delay_step
+  global partition_pins register_root south_root delay_step
 
   # Each partition pin gets a BUFx12 of its own beside it, and delay goes
   # ahead of that buffer: a BUFx2 at the pin cost 30 to 48 ps, so that
@@ -307,18 +275,20 @@ proc level_tree_done {} {
   detailed_placement
   pin_nets_default_rule
 
-  for {set count 0} {$count < 16} {incr count} {
-    estimate_parasitics -placement
-    set mean [top_register_mean]
-    if {$mean > $target - $delay_step / 2} {
-      break
+  foreach side {north south} root [list $register_root $south_root] {
+    for {set count 0} {$count < 16} {incr count} {
+      estimate_parasitics -placement
+      set mean [top_register_mean $side]
+      if {$mean > $target - $delay_step / 2} {
+        break
+      }
+      set root_input [$root getName]/A
+      insert_buffer -load_pins [list $root_input] -buffer_cell BUFx2_ASAP7_75t_L \
+        -location [lmap value [$root getLocation] {ord::dbu_to_microns $value}] \
+        -buffer_name clk_top_delay -net_name clknet_top_delay
     }
-    set root_input [$register_root getName]/A
-    insert_buffer -load_pins [list $root_input] -buffer_cell BUFx2_ASAP7_75t_L \
-      -location [lmap value [$register_root getLocation] {ord::dbu_to_microns $value}] \
-      -buffer_name clk_top_delay -net_name clknet_top_delay
+    puts "Top registers, $side: mean [format %.1f $mean] ps against [format %.1f $target] ps, $count delay buffers"
   }
-  puts "Top registers: mean [format %.1f $mean] ps against [format %.1f $target] ps, $count delay buffers"
   detailed_placement
   estimate_parasitics -placement
   puts "Partition registers after balancing: [join [lmap value [partition_register_arrivals] {format %.1f $value}] {, }] ps"

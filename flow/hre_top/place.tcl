@@ -217,8 +217,16 @@ proc level_placed {} {
   set boxes {}
   foreach index {1 2} {
     set box [[$block findInst u_slice$index] getBBox]
-    lappend boxes [list u_ingress$index u_ingress_redirect$index] [list [$box xMin] $channel_bottom \
+    lappend boxes u_ingress$index [list [$box xMin] $channel_bottom \
       [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] $channel_top]
+  }
+  # The PR registers of slices 1 and 2 in the south strip under the same
+  # part of their slice; their credit link crosses the redirect on M7
+  set core [$block getCoreArea]
+  foreach index {1 2} {
+    set box [[$block findInst u_slice$index] getBBox]
+    lappend boxes u_ingress_redirect$index [list [$box xMin] [expr {[$core yMin] + [ord::microns_to_dbu 0.5]}] \
+      [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] [expr {[$redirect yMin] - $halo}]]
   }
   set slice1 [[$block findInst u_slice1] getBBox]
   lappend boxes u_cfg_bus [list [expr {[$slice1 xMax] - [ord::microns_to_dbu 22.0]}] $channel_bottom \
