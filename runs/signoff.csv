@@ -25,18 +25,18 @@ hre_slice,bench_requests_per_cycle,8
 hre_slice,bench_steady_end_ns,11613.9
 hre_slice,bench_steady_start_ns,9261.9
 hre_slice,bench_transition_requests_per_cycle,5.838
-hre_slice,cell_area_um2,4079.05
-hre_slice,core_area_um2,8533.91
-hre_slice,die_area_um2,8937.83
+hre_slice,cell_area_um2,3922.47
+hre_slice,core_area_um2,8479.25
+hre_slice,die_area_um2,8881.89
 hre_slice,excepted_endpoints,0
 hre_slice,exceptions,3
-hre_slice,hold_slack_ns,0.009348
+hre_slice,hold_slack_ns,0.006646
 hre_slice,period_ns,1.176
-hre_slice,power_mw,16.7988
-hre_slice,setup_slack_ns,0.09754
-hre_slice,synth_cells,23214
-hre_slice,timed_endpoints,16522
-hre_slice,wire_length_um,174858
+hre_slice,power_mw,16.6513
+hre_slice,setup_slack_ns,0.095645
+hre_slice,synth_cells,22908
+hre_slice,timed_endpoints,16506
+hre_slice,wire_length_um,171937
 hre_top,bench_latency_max_cycles,7
 hre_top,bench_requests_per_cycle,8
 hre_top,bench_steady_end_ns,11613.9
