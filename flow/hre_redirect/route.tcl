@@ -6,8 +6,11 @@ foreach layer {M2 M4 M6} {
 }
 
 # Six pins of the egress ports' logic reached 322.4 ps of slew at SS in the
-# first sign-off (limit 320 ps): repair at global routing leaves a fifth spare
-set ::grt_slew_margin 20
+# first sign-off (limit 320 ps), with a fifth spare three pins of one net
+# reached 338.4 ps: a retire hub flop's QN (SDFHx1) that drives the next
+# flop's scan input 26 um west and an inverter 72 um east, which detailed
+# routing took round the crowded hub. Repair at global routing leaves 30%.
+set ::grt_slew_margin 30
 
 # Hold margin as after the tree
 set ::hold_margin 10

@@ -14,8 +14,9 @@ foreach inst [find_insts hre_slice] {
   set right [ord::dbu_to_microns [$box xMax]]
   set_io_pin_constraint -region top:$left-$right -pin_names [port_names tag${index}_*]
   if {$index in {1 2}} {
-    # The P and PR registers of slices 1 and 2 sit in the channel under the
-    # west part of their slice (place.tcl), and their input ports under them
+    # The P and PR registers of slices 1 and 2 sit in the south strip under
+    # the west part of their slice (place.tcl), and their input ports under
+    # them
     set ingress_right [expr {$left + $::ingress_share * ($right - $left)}]
     set_io_pin_constraint -region bottom:$left-$ingress_right \
       -pin_names [concat [port_names mesh_in${index}_*] [port_names mesh_redirect${index}_*]]

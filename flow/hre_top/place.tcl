@@ -6,14 +6,14 @@ set place_density 0.50
 # Two chains on core_clk and one on ring_clk, after the partitions' 20
 set scan_chains {core_clk {20 21} ring_clk {22}}
 
-# The P registers of slices 1 and 2 are moved
-# into the channel above the redirect, next to the slice pins that they
-# drive, once the cells are placed. Placed by their mesh ports on the south
-# edge, the P registers' outputs crossed the redirect on M7 into the few um
-# of the slice's mesh pins, and global routing overflowed there (7,000,
-# vertical). Placement regions this small made the placer diverge
-# (GPL-0304), so the cells are placed here by script and the detailed
-# placer legalizes them.
+# The P and PR registers of slices 1 and 2 are moved into the south strip
+# under the redirect, by their mesh ports, once the cells are placed. (When
+# their outputs first crossed the redirect on M7, the lanes of slices 1 and
+# 2 crossed it too, and global routing overflowed at the slices' few um of
+# mesh pins: 7,000, vertical. The lanes now enter the redirect's north
+# edge.) Placement regions this small made the placer diverge (GPL-0304),
+# so the cells are placed here by script and the detailed placer legalizes
+# them.
 #
 # Laid out in netlist order, the cells of one bit were scattered over the
 # box, and their own nets filled the channel's horizontal tracks (M6
@@ -204,28 +204,24 @@ proc level_placed {} {
   set channel_bottom [expr {[$redirect yMax] + $halo}]
   set channel_top [expr {[$slice yMin] - $halo}]
 
-  # Boxes: the P and PR registers of slices 1 and 2 under the west part of their
-  # slice (::ingress_share of its width, where pins.tcl puts their mesh
-  # input ports); the configuration bus under slice 1's configuration pins,
-  # west of slice 2's P registers; the ring node, the crossing and the
-  # sequencer in the southwest region, by the ring ports. Left to the
-  # placer, these gathered in the channel under the gap between slices 1
-  # and 2 with the P registers and the clock tap, and global routing
-  # overflowed there (3,397, horizontal). The configuration bus in the
-  # southwest region missed setup to slices 2 and 3 by up to 606 ps at
-  # global routing.
+  # Boxes: the P and PR registers of slices 1 and 2 in the south strip
+  # under the west part of their slice (::ingress_share of its width, where
+  # pins.tcl puts their mesh input ports), their outputs crossing the
+  # redirect on M7 to the slice's pins; the configuration bus under slice
+  # 1's configuration pins; the ring node, the crossing and the sequencer in
+  # the southwest region, by the ring ports. Left to the placer, these
+  # gathered in the channel under the gap between slices 1 and 2 with the
+  # clock tap, and global routing overflowed there (3,397, horizontal); the
+  # configuration bus in the southwest region missed setup to slices 2 and
+  # 3 by up to 606 ps. With the P and PR registers in the channel, global
+  # routing needed 25 to 33 rounds and detoured the clock leaf nets there
+  # (a P register's clock at 1,097 ps, against about 600); with both in the
+  # strip, 6 rounds, and hold is met.
   set boxes {}
-  foreach index {1 2} {
-    set box [[$block findInst u_slice$index] getBBox]
-    lappend boxes u_ingress$index [list [$box xMin] $channel_bottom \
-      [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] $channel_top]
-  }
-  # The PR registers of slices 1 and 2 in the south strip under the same
-  # part of their slice; their credit link crosses the redirect on M7
   set core [$block getCoreArea]
   foreach index {1 2} {
     set box [[$block findInst u_slice$index] getBBox]
-    lappend boxes u_ingress_redirect$index [list [$box xMin] [expr {[$core yMin] + [ord::microns_to_dbu 0.5]}] \
+    lappend boxes [list u_ingress$index u_ingress_redirect$index] [list [$box xMin] [expr {[$core yMin] + [ord::microns_to_dbu 0.5]}] \
       [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] [expr {[$redirect yMin] - $halo}]]
   }
   set slice1 [[$block findInst u_slice1] getBBox]
