@@ -6,18 +6,18 @@ hre_redirect,bench_requests_per_cycle,8
 hre_redirect,bench_steady_end_ns,11613.9
 hre_redirect,bench_steady_start_ns,9261.9
 hre_redirect,bench_transition_requests_per_cycle,5.838
-hre_redirect,cell_area_um2,2793.53
+hre_redirect,cell_area_um2,2831.13
 hre_redirect,core_area_um2,4492.71
 hre_redirect,die_area_um2,4909.23
 hre_redirect,excepted_endpoints,0
 hre_redirect,exceptions,3
-hre_redirect,hold_slack_ns,0.006538
+hre_redirect,hold_slack_ns,0.005778
 hre_redirect,period_ns,1.176
-hre_redirect,power_mw,3.89552
-hre_redirect,setup_slack_ns,0.112705
+hre_redirect,power_mw,3.96616
+hre_redirect,setup_slack_ns,0.107709
 hre_redirect,synth_cells,13470
 hre_redirect,timed_endpoints,15386
-hre_redirect,wire_length_um,199308
+hre_redirect,wire_length_um,202054
 hre_slice,bench_latency_max_cycles,7
 hre_slice,bench_redirected_latency_max_cycles,4
 hre_slice,bench_redirected_requests_per_cycle,4

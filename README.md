@@ -31,17 +31,16 @@ change; it will be declared again once every level signs off on it.
 
 On this RTL the function checks pass: all eleven bench runs, the two-quad
 bench (which hangs on the RTL before the change), the message models
-(`make model`), coverage and mutants at the top. The partitions are rebuilt
-and routed from the RTL of 2af49e3 with the flow of 9be4789, and their
-sign-off runs are OPEN on one listed miss each; the slice's miss (a tie cell
-with 256 loads) is fixed in the RTL after that build (the delivery FIFO of
-lane 0 no longer reads its unused redirected inputs) but not rebuilt yet. The
-top is placed and has its clock tree but does **not** route yet
-(runs/closure_mesh_classes.rst), so the design is **not signed off** on this
-RTL. The last signed-off layout (the whole quad, SIGNOFF PASS at every
-level) is that of the RTL before the change, described in
-runs/route_top.rst and runs/signoff_partitions.rst. signoff/pending lists what
-is open.
+(`make model`), coverage and mutants at the top. The slice is rebuilt on the
+RTL of 253c610 and signs off (**SIGNOFF PASS**). The redirect's far clock
+sinks now get their own leaf buffer, and its global-route repair leaves 30%
+slew margin; rebuilt on the new slice's pins, it signs off (**SIGNOFF
+PASS**) (runs/closure_second_pass.rst). The top does **not** route yet: its channel
+is at capacity and the clock leaf nets of the registers there are detoured
+by global routing, so the design is **not signed off** on this RTL. The last
+signed-off layout (the whole quad, SIGNOFF PASS at every level) is that of
+the RTL before the change, described in runs/route_top.rst and
+runs/signoff_partitions.rst. signoff/pending lists what is open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,28 +52,32 @@ is open.
 | Line and branch coverage | 90% | 766 of 766 lines, 340 of 340 branches | `signoff run` of the top, --only coverage |
 | Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`) | doc/verification.rst |
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | `make model`, doc/models.rst |
-| Slice sign-off | PASS | **SIGNOFF OPEN**: 26 checks pass; open: slew on 215 pins at SS (714 ps, limit 320), all on one tie cell with 256 loads; setup +97.5 ps, hold +9.3 ps, 16.80 mW | runs/closure_mesh_classes.rst |
-| Redirect sign-off | PASS | **SIGNOFF OPEN**: 25 checks pass; open: clock slew on 2 of 3,293 clock pins (85.5 ps at TT, limit 60); setup +112.7 ps, hold +6.5 ps, 3.90 mW | runs/closure_mesh_classes.rst |
-| Top sign-off | PASS | not run: the top does not route yet on this RTL | runs/closure_mesh_classes.rst |
-| Grant loop setup, routed slice | at least 60 ps | +382.8 ps at placement (ideal clocks); slice WNS at sign-off +97.5 ps, a lower bound for the loop | runs/closure_mesh_classes.rst |
-| Slice cells (plan about 20,000) | | 23,214 synthesized (19,959 before the change) | runs/closure_mesh_classes.rst |
+| Slice sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | `signoff run signoff/hre_slice.toml --record` on commit a4e50d4's build (RTL 253c610, flow 800ee13), runs/closure_second_pass.rst |
+| Redirect sign-off | PASS | **SIGNOFF PASS**, 26 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | `signoff run signoff/hre_redirect.toml --record` on the build of f41c0e0 (RTL 2af49e3), runs/closure_second_pass.rst |
+| Top sign-off | PASS | not run: the top does not route yet on this RTL | runs/closure_second_pass.rst |
+| Grant loop setup, routed slice | at least 60 ps | at least +95.6 ps (the slice's setup at sign-off bounds the loop from below); +382.8 ps at placement | runs/closure_second_pass.rst |
+| Slice cells (plan about 20,000) | | 22,908 synthesized (19,959 before the change) | runs/closure_second_pass.rst |
 | Redirect cells (plan about 19,000) | | 13,470 synthesized | runs/cell_counts.rst |
 
 Outlines, derived from the starting utilizations (slice 53%, redirect 50%):
-slice 97.36 x 91.80 um, redirect 165.29 x 29.70 um, top 435.89 x 150.12 um
-(2.90:1, channel 11.34 um, 5.4 um between slices). They join the locked
-limits only when RTL freeze is declared again.
+slice 97.04 x 91.53 um, redirect 165.29 x 29.70 um, top 435.89 x 152.28 um
+(2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um).
+They join the locked limits only when RTL freeze is declared again.
 
-Open items that are known: the top's global route (33 congestion rounds
-along the channel, whose detours land on clock nets); `make signoff` has not
-run as one command from a clean checkout; the partitions' hold margin (16 ps
-in the slice; the redirect keeps 10 ps because 16 ps reached its hold
-buffer cap); the top's hold buffers on the mesh input ports, which the
-review traced to late P registers but which come from the ports' zero
-minimum input delay under full derate (runs/top_findings.rst); the late
-change (ECO revision) is specified and passes its bench on the patched RTL
-(`make eco-sim`), but its layout stage has run only on a globally routed
-copy; and the reference model, which checks timing exactly only where the
+Open items that are known: the top's global route (the channel under the
+slices is at capacity, and wherever global routing overflows first a clock
+leaf net is detoured: one build read -158.2 / -65.8 ps after repair, a run
+that differed little -8.2 / +5.3 ps); the top's worst setup paths that
+remain after repair run from `mesh_out*_ready`, a port with half the cycle
+as input delay, into the enables of the egress FIFOs' clock gates, whose
+clock arrives a leaf ahead of the registers (-35 to -53 ps in the scratch
+runs); `make signoff` has not run as one command from a clean checkout; the
+partitions' hold margin (16 ps in the slice; the redirect keeps 10 ps
+because 16 ps reached its hold buffer cap); the top's hold buffers on the
+mesh input ports, which come from the ports' zero minimum input delay under
+full derate (runs/top_findings.rst); the late change (ECO revision) is
+specified and passes its bench on the patched RTL (`make eco-sim`), ECO_STATUS;
+and the reference model, which checks timing exactly only where the
 specification fixes it.
 
 ## Tools
