@@ -86,7 +86,8 @@ registers; the first-round -957.2 ps was the reset synchroniser's fanout to
 the port gates of slice 0's P registers, which repair buffered.
 
 The flow keeps the third run's floorplan and tree (commit dd5996f): the
-south strip at 14.04 um (die 435.89 x 152.28 um, 2.86:1; the channel and the
+south strip at 14.04 um (die 435.89 x 152.28 um on the first pass's slice,
+434.59 x 152.01 um on the rebuilt one, 2.86:1; the channel and the
 gaps between slices are unchanged at 11.34 and 5.4 um), the PR registers of
 slices 1 and 2 in the strip under their slice, and the strip's own clock
 root.
@@ -151,3 +152,64 @@ Tree                       +3.4 / +12.1 ps, 170 delay buffers ahead of 34
 Global routing             3 rounds; after repair +7.1 ps at SS, +15.9 ps
                            at FF, 122 more hold buffers, 26,055 cells
 =========================  ===============================================
+
+Detailed routing of that build was clean after its fifth pass (9,683
+violations after the first), and the routed stage read +12.1 ps setup at SS
+and +4.2 ps hold at FF. Against the top of the RTL before the change
+(hre_top-final-3: 2,593 hold buffers at the tree and 2,056 at global
+routing, 13,180 placed cells), this top inserts 1,542 and 122 hold buffers
+and places 26,050 cells; the new PR registers, the flop-driven mesh outputs
+and their hold buffers account for the growth. The die is now
+434.59 x 152.01 um, so the bump sources of the drop analysis were generated
+again from its grid (``make power-sources``, signoff/hre_top.power.toml).
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/hre_top.toml --record`` on that build (partitions as
+above, both SIGNOFF PASS on the GDS that the top places): **SIGNOFF FAIL**,
+28 checks pass, one fails (electrical); setup +14.2 ps, hold +4.2 ps,
+73.16 mW, 8,442 synthesized cells of its own, die area 66,062 um2.
+Setup and hold are met at every corner in both modes (the slack check), the
+VDD drop is 1.57% against the top's 2.4% share (2.37% on hre_top-final-3),
+and every other check passed except one: slew on two pins at SS, in both
+modes:
+
+::
+
+    u_crossing/held_rdata[9]$_DFF_P_/D      0.320000    0.350086   -0.030086 (VIOLATED)
+    u_crossing/held_rdata[14]$_DFF_P_/D     0.320000    0.325057   -0.005057 (VIOLATED)
+
+Both are bits of the configuration bus's read data (``rsp_data``): the
+AO221x2 of the bus's read mux at x = 199 um in the channel drives the
+crossing's held register in the west column, 160 um away, with no buffer.
+Global routing's repair estimated those nets inside its 30% slew margin;
+after detailed routing they are not. The fix goes in the top's repair (a
+bound on unbuffered wire length) or in the floorplan (the bus's box next to
+the crossing); both rows are in signoff/pending until a build carries it.
+
+The project's own checks on this build's netlists (``make checks-util
+checks-slvt checks-scan checks-xprop checks-clock checks-timing``, and
+``checks-cases`` for the bad inputs) all pass:
+
+==================  ==========================================================
+Check               Result
+==================  ==========================================================
+Scan shift          slice 4 chains (1,153 shift cycles), redirect 4 (1,024),
+                    top 23 (1,472), all flushed
+Four-state reset    slice 18, redirect 26, top 34 control outputs known to
+                    cycle 400
+Flat clock          insertion 547.3 / 421.9 / 351.7 ps (SS / TT / FF) against
+                    595; skew 55.8 / 54.2 / 56.6 ps against 100; 21,105 sinks
+Flat timing         SS setup +17.4 ps, hold +4.8 ps; FF setup +242.0 ps,
+                    hold +4.2 ps; no unconstrained endpoint
+Utilization         slice 59.2% (grant region 64.7%, limit 70%), redirect
+                    63.4%, top 66.5%
+SLVT share          0.0% at every level (limit 35%)
+==================  ==========================================================
+
+Flat hold is thin: +4.2 ps at FF, against the 4 to 6 ps that flat timing
+reads worse inside a block than the block alone.
+
+Not run in this pass: ``make signoff`` from a clean checkout with build/
+empty (each level ran stage by stage), and the hand-off views.

@@ -11,13 +11,14 @@ top `hre_top`, with 12 SRAMs.
 
 ![hre_top routed](runs/hre_top_routed.png)
 
-The routed top of the RTL before the message classes (run hre_top-final-3,
-the last layout that signed off at every level): the four slices along the
-north edge, the redirect centred on the south, the channel and strips between
-them with the top's own logic, and the M7 straps over everything. The routed
-partitions' pictures are from this pass. The placed top, with its modules
-coloured, is in runs/hre_top_placed.png; the routed partitions are in
-runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
+The routed top on the RTL with the message classes (the build of 4a60684
+on the partitions of this pass; its sign-off misses on two pins, see
+Status): the four slices along the north edge, the redirect centred on the
+south, the channel above the redirect, the south strip under it with the
+P, PR and E registers, and the M7 straps over everything. The routed
+partitions are in runs/hre_slice_routed.png and runs/hre_redirect_routed.png;
+the placed top of the earlier RTL, with its modules coloured, is in
+runs/hre_top_placed.png.
 
 ## Status
 
@@ -35,11 +36,13 @@ bench (which hangs on the RTL before the change), the message models
 RTL of 253c610 and signs off (**SIGNOFF PASS**). The redirect's far clock
 sinks now get their own leaf buffer, and its global-route repair leaves 30%
 slew margin; rebuilt on the new slice's pins, it signs off (**SIGNOFF
-PASS**) (runs/closure_second_pass.rst). The top does **not** route yet: its channel
-is at capacity and the clock leaf nets of the registers there are detoured
-by global routing, so the design is **not signed off** on this RTL. The last
-signed-off layout (the whole quad, SIGNOFF PASS at every level) is that of
-the RTL before the change, described in runs/route_top.rst and
+PASS**) (runs/closure_second_pass.rst). The top is routed on these
+partitions (runs/closure_second_pass.rst): its timing is met at every
+corner and its own checks pass flat over the three levels, but its sign-off
+misses the slew limit on two pins of the configuration bus's read data
+(350.1 ps against 320 ps at SS), so the design is **not signed off** on this
+RTL. The last layout that signed off at every level is that of the RTL
+before the change, described in runs/route_top.rst and
 runs/signoff_partitions.rst. signoff/pending lists what is open.
 
 | Target | Limit | Measured | Run |
@@ -54,31 +57,35 @@ runs/signoff_partitions.rst. signoff/pending lists what is open.
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | `make model`, doc/models.rst |
 | Slice sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | `signoff run signoff/hre_slice.toml --record` on commit a4e50d4's build (RTL 253c610, flow 800ee13), runs/closure_second_pass.rst |
 | Redirect sign-off | PASS | **SIGNOFF PASS**, 26 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | `signoff run signoff/hre_redirect.toml --record` on the build of f41c0e0 (RTL 2af49e3), runs/closure_second_pass.rst |
-| Top sign-off | PASS | not run: the top does not route yet on this RTL | runs/closure_second_pass.rst |
+| Top sign-off | PASS | **SIGNOFF FAIL** on one check, electrical: slew on 2 pins at SS (350.1 ps, limit 320); the other 28 checks pass; setup +14.2 ps, hold +4.2 ps, 73.16 mW, VDD drop 1.57% (share 2.4%) | `signoff run signoff/hre_top.toml --record` on the build of 4a60684, runs/closure_second_pass.rst |
+| Flat timing and clock over the three levels | met; insertion at most 595 ps, skew at most 100 ps | setup +17.4 ps (SS), hold +4.2 ps (FF); insertion 547.3 ps (SS), skew 56.6 ps at most | `make checks-timing checks-clock`, runs/closure_second_pass.rst |
+| Scan shift, four-state reset | every chain flushes; control outputs known | 31 chains flushed; 78 control outputs known | `make checks-scan checks-xprop` |
 | Grant loop setup, routed slice | at least 60 ps | at least +95.6 ps (the slice's setup at sign-off bounds the loop from below); +382.8 ps at placement | runs/closure_second_pass.rst |
 | Slice cells (plan about 20,000) | | 22,908 synthesized (19,959 before the change) | runs/closure_second_pass.rst |
 | Redirect cells (plan about 19,000) | | 13,470 synthesized | runs/cell_counts.rst |
 
 Outlines, derived from the starting utilizations (slice 53%, redirect 50%):
-slice 97.04 x 91.53 um, redirect 165.29 x 29.70 um, top 435.89 x 152.28 um
+slice 97.04 x 91.53 um, redirect 165.29 x 29.70 um, top 434.59 x 152.01 um
 (2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um).
 They join the locked limits only when RTL freeze is declared again.
 
-Open items that are known: the top's global route (the channel under the
-slices is at capacity, and wherever global routing overflows first a clock
-leaf net is detoured: one build read -158.2 / -65.8 ps after repair, a run
-that differed little -8.2 / +5.3 ps); the top's worst setup paths that
-remain after repair run from `mesh_out*_ready`, a port with half the cycle
-as input delay, into the enables of the egress FIFOs' clock gates, whose
-clock arrives a leaf ahead of the registers (-35 to -53 ps in the scratch
-runs); `make signoff` has not run as one command from a clean checkout; the
-partitions' hold margin (16 ps in the slice; the redirect keeps 10 ps
-because 16 ps reached its hold buffer cap); the top's hold buffers on the
-mesh input ports, which come from the ports' zero minimum input delay under
-full derate (runs/top_findings.rst); the late change (ECO revision) is
-specified and passes its bench on the patched RTL (`make eco-sim`), ECO_STATUS;
-and the reference model, which checks timing exactly only where the
-specification fixes it.
+Open items that are known: the top's slew on two pins of the
+configuration bus's read data (a 160 um unbuffered net from the bus's read
+mux to the crossing, which global routing's repair estimated inside its
+margin); the top's routing outcome, which swung by 150 ps between runs
+while its P registers sat in the channel and which the build of this pass
+reached with the P and PR registers of slices 1 and 2 in the south strip;
+flat hold at FF (+4.2 ps), thinner than the 4 to 6 ps that flat timing
+reads worse inside a block; `make signoff` has not run as one command from a
+clean checkout, and the hand-off views are not built; the partitions' hold
+margin (16 ps in the slice; the redirect keeps 10 ps because 16 ps reached
+its hold buffer cap); the top's hold buffers on the mesh input ports, which
+come from the ports' zero minimum input delay under full derate (1,664 in
+this build, 4,649 before; runs/top_findings.rst); the late change (ECO
+revision) is specified and passes its bench on the patched RTL
+(`make eco-sim`), but its layout stage has run only on a globally routed
+copy of an earlier base, and it has no sign-off configuration yet; and the reference model, which checks timing
+exactly only where the specification fixes it.
 
 ## Tools
 
