@@ -316,7 +316,7 @@
      // Requests in flight
      req_t pend [bit [63:0]];
      int ss_cnt [16384];
-@@ -258,6 +272,37 @@
+@@ -258,6 +272,63 @@
          return 8 + int'(route[2 * home[6:2] +: 2]);
      endfunction
  
@@ -331,13 +331,39 @@
 +        return ctrl_q[slice][1] && same_home(prev, slice, line);
 +    endfunction
 +
++    // A matrix is written one row at a time, so while it is written the
++    // slice hashes with some old and some new rows, and each home bit may
++    // come from either. The class may then differ from both the old and the
++    // new one.
++    function automatic bit mixed_unsure(int slice, bit [39:0] line);
++        bit [6:0] me;
++        bit [6:0] old_home;
++        bit [6:0] new_home;
++        bit may_skip;
++        bit may_not;
++        me = home_q[slice];
++        may_skip = ctrl_q[slice][1];
++        may_not = !ctrl_q[slice][1];
++        for (int m = 0; m < 2; m++) begin
++            old_home = hash_home(1, slice, m, line);
++            new_home = hash_home(0, slice, m, line);
++            if (((old_home ^ me) & (new_home ^ me)) != 0)
++                may_skip = 0;
++            if (((old_home ^ me) | (new_home ^ me)) != 0)
++                may_not = 1;
++        end
++        return may_skip && may_not;
++    endfunction
++
 +    // The class is unsure while the skip bit, HOME_ID or a matrix may change
 +    function automatic bit skip_unsure(int slice, bit [39:0] line, longint lo, longint hi);
 +        if (skipwin_lo[slice] <= hi && skipwin_hi[slice] >= lo)
 +            return 1;
 +        if (amb_alt.exists(int'({4'd0, 4'(slice), 8'h00})))
 +            return 1;
-+        return cfg_overlap(lo, hi) && skip_class(1, slice, line) != skip_class(0, slice, line);
++        if (!cfg_overlap(lo, hi))
++            return 0;
++        return skip_class(1, slice, line) != skip_class(0, slice, line) || mixed_unsure(slice, line);
 +    endfunction
 +
 +    // Lane of a request that left at output j; a port 0 request may have been replayed on lane 1
@@ -354,7 +380,7 @@
      function automatic int port_index(req_t r);
          return r.redirected ? 8 + r.slice : r.slice * 2 + r.port;
      endfunction
-@@ -337,7 +382,7 @@
+@@ -337,7 +408,7 @@
      endfunction
  
      // Outcome check of one request
@@ -363,7 +389,7 @@
          bit [39:0] line;
          int ncfg;
          int st_c [$];
-@@ -420,6 +465,15 @@
+@@ -420,6 +491,15 @@
                      cand_cond[1] = COND_AFTER_DONE;
                      ncand = 2;
                  end
@@ -379,7 +405,7 @@
                  for (int c = 0; c < ncand; c++) begin
                      bit cond_ok;
                      if (!known || cand_cond[c] == COND_NONE)
-@@ -525,6 +579,8 @@
+@@ -525,6 +605,8 @@
          key = sp * 4096 + r.set;
          r.seq = sps_in[key];
          sps_in[key]++;
@@ -388,7 +414,7 @@
  
          // same-set conflicts
          if (ss_cnt[ssk] > 0) begin
-@@ -679,6 +735,8 @@
+@@ -679,6 +761,8 @@
          int key;
          longint o;
          string allowed;
@@ -397,7 +423,7 @@
          o = cyc;
          if (!pend.exists(h)) begin
              fail($sformatf("%s sent header %016h, which is not in flight (duplicate, erased or never entered)",
-@@ -690,16 +748,20 @@
+@@ -690,16 +774,20 @@
          ssk = r.slice * 4096 + r.set;
          sp = port_index(r);
          key = sp * 4096 + r.set;
@@ -420,7 +446,7 @@
                  fail($sformatf("header %016h to set %03h of slice %0d left at cycle %0d, between the set's rehome command (%0d) and its done",
                                 h, r.set, r.slice, o, rv_at[n % 2][r.slice][r.set]));
          end
-@@ -734,8 +796,12 @@
+@@ -734,8 +822,12 @@
                      redirected_q[r.slice].delete(n);
                      break;
                  end
@@ -434,7 +460,7 @@
          if (!r.grant_known && !r.redirected)
              port_unknown[sp]--;
          if (r.pdest >= 0) begin
-@@ -759,6 +825,54 @@
+@@ -759,6 +851,54 @@
          pend.delete(h);
      endfunction
  
@@ -489,7 +515,7 @@
      // A redirected request leaves at lane 1 of its own slice, in arrival order of its port
      function automatic void redirected_output(req_t r, int j, longint o);
          if (j != 2 * r.slice + 1)
-@@ -777,7 +891,7 @@
+@@ -777,7 +917,7 @@
      endfunction
  
      // Order and destination checks of a first arrival or replay
@@ -498,7 +524,7 @@
          bit [63:0] h;
          int ssk;
          int sp;
-@@ -788,20 +902,19 @@
+@@ -788,20 +928,19 @@
          sp = port_index(r);
          key = sp * 4096 + r.set;
  
@@ -524,7 +550,7 @@
              fail($sformatf("header %016h passed %016h, which slice %0d granted first to set %03h",
                             h, ss_known_h[ssk], r.slice, r.set));
          if (ss_known_h[ssk] == h)
-@@ -937,10 +1050,13 @@
+@@ -937,10 +1076,13 @@
              ss_last_out[k] = NONE;
              ss_redirected_out[k] = NONE;
              ss_known_g[k] = NONE;
@@ -538,7 +564,7 @@
          end
          for (int k = 0; k < 8; k++) begin
              run_start[k] = NONE;
-@@ -992,6 +1108,10 @@
+@@ -992,6 +1134,10 @@
              home_q[i] = '0;
              route_q[i] = '0;
              ctrl_q[i] = '0;
@@ -549,7 +575,7 @@
              en_off[i] = 1;
              done_err[i] = 0;
              done_err_amb[i] = 0;
-@@ -1037,6 +1157,10 @@
+@@ -1037,6 +1183,10 @@
                      route_p = route_q;
                      cfgwin_lo = cyc;
                      cfgwin_hi = NEVER;
@@ -560,7 +586,7 @@
                  end
                  poke_static(rq[k].addr, rq[k].wdata);
              end
-@@ -1130,11 +1254,34 @@
+@@ -1130,11 +1280,34 @@
          end
      endfunction
  
@@ -595,7 +621,7 @@
              if (a[7:0] != 8'h00) begin
                  if (cyc > cfgwin_hi + 64 || cfgwin_hi == NONE) begin
                      hash_p = hash_q;
-@@ -1148,6 +1295,15 @@
+@@ -1148,6 +1321,15 @@
              poke_static(a, d);
              if (amb_alt.exists(int'(a)))
                  amb_alt.delete(int'(a));
@@ -611,7 +637,7 @@
              return old_value;
          end
          if (a[15:12] != 0)
-@@ -1156,6 +1312,10 @@
+@@ -1156,6 +1338,10 @@
              done_err[a[11:8]] = 0;
              done_err_amb[a[11:8]] = 1;
          end
@@ -622,7 +648,7 @@
          if (a == 16'h0501 && d[2]) begin
              start_err = 0;
              start_err_amb = 1;
-@@ -1258,9 +1418,11 @@
+@@ -1258,9 +1444,11 @@
          else begin
              it.own = 1;
              it.expect_flit = {1'b1, f[62], 5'b0, 9'b0, f[47:32], 32'b0};
@@ -636,7 +662,7 @@
                  it.value = read_static(it.addr);
              drain_max[0] = epoch_pend[0];
              drain_max[1] = epoch_pend[1];
-@@ -1300,8 +1462,14 @@
+@@ -1300,8 +1488,14 @@
              bit idle;
              i = a[11:8];
              idle = idle_since(acc);
@@ -653,7 +679,7 @@
              if (acc >= clear_lo + 4 && resp <= clear_hi - 4)
                  check_field($sformatf("slice %0d STATUS map clear busy", i), d[0], 1);
              else if (acc >= clear_hi + 4)
-@@ -1424,8 +1592,10 @@
+@@ -1424,8 +1618,10 @@
                  start_response(it.acc);
              if (is_static_reg(it.addr) && it.addr[7:0] != 8'h00 && !routing_ambiguous())
                  cfgwin_hi = cyc;
@@ -665,7 +691,7 @@
              return;
          end
          if (!it.dont_care) begin
-@@ -1452,6 +1622,8 @@
+@@ -1452,6 +1648,8 @@
                  start_err_amb = 1;
              if (rq[k].addr[15:12] == 0 && rq[k].addr[11:8] < 4 && rq[k].addr[7:0] == 8'h02)
                  done_err_amb[rq[k].addr[11:8]] = 1;
@@ -674,7 +700,7 @@
          end
          rq.delete();
      endfunction
-@@ -1472,6 +1644,8 @@
+@@ -1472,6 +1670,8 @@
          n_walker_turns = 0;
          for (int k = 0; k < 4; k++)
              n_kind[k] = 0;
@@ -683,7 +709,7 @@
          meas_outputs = 0;
          meas_cycles = 0;
          meas_latency_max = 0;
-@@ -1677,6 +1851,7 @@
+@@ -1677,6 +1877,7 @@
                   n_outputs, n_on_time, n_known_grant, n_rehome, n_done, n_flits, n_reads);
          $display("model: outcomes %0d before any transition, %0d at the old home before the rehome, %0d after the done, %0d outside a walk",
                   n_kind[COND_NONE], n_kind[COND_BEFORE_REHOME], n_kind[COND_AFTER_DONE], n_kind[COND_OUTSIDE_WALK]);

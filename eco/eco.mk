@@ -81,16 +81,34 @@ ECO_STAGE_ENV = FLOW_LEVEL=hre_slice FLOW_WORK=$(abspath $(ECO_BUILD)) FLOW_DIR=
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARS=$(abspath $(FLOW_BUILD))/hre_slice/orfs/objects/asap7/hre_slice/base/vars.tcl
 
+# A new base also clears the pins that routing on the old one stopped at
 $(ECO_BUILD)/base.odb: $(ECO_BASE_DB)
 	mkdir -p $(ECO_BUILD)
+	rm -f $(ECO_BUILD)/reports/eco_access_pins.txt
 	cp $< $@
 
-$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/base.odb $(ECO_BUILD)/synth.v eco/eco_stage.tcl eco/slice_patch.tcl eco/check_patch.py eco/netlist_sim.py
+$(ECO_BUILD)/eco_global.odb: $(ECO_BUILD)/base.odb $(ECO_BUILD)/synth.v eco/eco_stage.tcl eco/slice_patch.tcl eco/check_patch.py eco/netlist_sim.py
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	cp eco/eco_stage.tcl $(ECO_BUILD)/logs/eco_stage.tcl
 	$(ECO_STAGE_ENV) ECO_PATCH=$(abspath eco/slice_patch.tcl) ECO_DIR=$(abspath eco) ECO_SYNTH=$(abspath $(ECO_BUILD))/synth.v \
 	  openroad -no_init -no_splash -exit -threads $(ECO_JOBS) \
 	  -log $(ECO_BUILD)/logs/eco_stage.log $(ECO_BUILD)/logs/eco_stage.tcl
+
+# Detailed routing, in a fresh session for each attempt. A pin on which
+# the router finds no access point (DRT-1231) has its net routed anew in
+# every later attempt, also in a later make on the same base.
+ECO_ROUTE_ATTEMPTS ?= 5
+$(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_global.odb eco/eco_route.tcl
+	cp eco/eco_route.tcl $(ECO_BUILD)/logs/eco_route.tcl
+	for attempt in $$(seq $(ECO_ROUTE_ATTEMPTS)); do \
+	  $(ECO_STAGE_ENV) openroad -no_init -no_splash -exit -threads $(ECO_JOBS) \
+	    -log $(ECO_BUILD)/logs/eco_route_$$attempt.log $(ECO_BUILD)/logs/eco_route.tcl && exit 0; \
+	  sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(ECO_BUILD)/logs/eco_route_$$attempt.log \
+	    > $(ECO_BUILD)/reports/eco_access_new.txt; \
+	  test -s $(ECO_BUILD)/reports/eco_access_new.txt || exit 1; \
+	  cat $(ECO_BUILD)/reports/eco_access_new.txt >> $(ECO_BUILD)/reports/eco_access_pins.txt; \
+	done; \
+	exit 1
 
 $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: $(ECO_BUILD)/routed.odb flow/scripts/finish.tcl
 	cp flow/scripts/finish.tcl $(ECO_BUILD)/logs/finish.tcl
@@ -98,3 +116,26 @@ $(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: $(ECO_BUILD)/routed.odb flow/scri
 	  -log $(ECO_BUILD)/logs/finish.log $(ECO_BUILD)/logs/finish.tcl
 
 eco-layout: $(ECO_BUILD)/final.gds
+
+# Design description of the patched copy, for the ECO's sign-off
+# (signoff/hre_slice_eco.toml reads it as $eco/hre_slice.json)
+.PHONY: eco-design
+$(ECO_BUILD)/hre_slice.json: designs/hre_slice.json eco/signoff_runs.txt eco/design_json.py $(ECO_SRC)/patched
+	python3 eco/design_json.py designs/hre_slice.json $(ECO_SRC) eco/signoff_runs.txt $@
+
+eco-design: $(ECO_BUILD)/hre_slice.json
+
+# The project's own scan shift and four-state checks on the ECO's final
+# netlist, with the chain report that the ECO stage writes
+.PHONY: eco-checks
+eco-checks: $(ECO_BUILD)/final.gds
+	mkdir -p $(ECO_BUILD)/checks
+	status=0; \
+	python3 scripts/checks/scan_shift.py --top hre_slice --netlists $(ECO_BUILD)/final.v \
+	  --chains $(ECO_BUILD)/reports/scan_chains.txt --work $(ECO_BUILD)/checks/scan \
+	  > $(ECO_BUILD)/checks/scan.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/checks/scan.log; \
+	python3 scripts/checks/xprop_sim.py --top hre_slice --netlists $(ECO_BUILD)/final.v \
+	  --work $(ECO_BUILD)/checks/xprop > $(ECO_BUILD)/checks/xprop.log 2>&1 || status=1; \
+	tail -1 $(ECO_BUILD)/checks/xprop.log; \
+	exit $$status

@@ -1,6 +1,7 @@
 # ECO stage of the slice: the late change's cells go into a copy of the
 # routed base database, beside the logic they join, and only they are
-# placed and routed. Clock tree, macros and pins are not touched.
+# placed and globally routed (eco_route.tcl routes them in detail). Clock
+# tree, macros and pins are not touched.
 
 source $::env(FLOW_DIR)/scripts/open_corners.tcl
 set reports $work/reports
@@ -167,6 +168,43 @@ foreach flop $eco_flops {
 }
 global_connect
 
+# Chain report for the scan shift check: the base's, with each new flop
+# ahead of the flop that it follows
+set ahead [dict create]
+foreach flop $eco_flops {
+  lassign $flop name after
+  dict set ahead [[find_inst $after] getName] [[find_inst $name] getName]
+}
+set file [open $::env(FLOW_BUILD)/$level/reports/scan_chains.txt]
+set chains {}
+foreach line [split [string trimright [read $file]] \n] {
+  if {[regexp {^chain (\S+) (\S+) \d+ (\S+) (\S+)$} $line -> index clock scan_in scan_out]} {
+    lappend chains [list $index $clock $scan_in $scan_out {}]
+    continue
+  }
+  set flop [string trim $line]
+  set chain [lindex $chains end]
+  if {[dict exists $ahead $flop]} {
+    lset chain 4 end+1 [dict get $ahead $flop]
+    dict unset ahead $flop
+  }
+  lset chain 4 end+1 $flop
+  lset chains end $chain
+}
+close $file
+if {[dict size $ahead]} {
+  error "patch: [dict keys $ahead] are in no scan chain of the base's report"
+}
+set file [open $reports/scan_chains.txt w]
+foreach chain $chains {
+  lassign $chain index clock scan_in scan_out flops
+  puts $file "chain $index $clock [llength $flops] $scan_in $scan_out"
+  foreach flop $flops {
+    puts $file "  $flop"
+  }
+}
+close $file
+
 # From their anchors, new cells move a few times over to the mean place of
 # the cells that they connect to, so that chains of new cells close up
 for {set round 0} {$round < 4} {incr round} {
@@ -194,20 +232,28 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Only the new cells may move: everything else is locked while they are
-# legalised beside their anchors
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst isPlaced]} {
-    $inst setPlacementStatus LOCKED
+# Legalisation in which only the cells for which movable is true may move.
+# Every other placed cell is locked meanwhile and gets its own status back
+# (taps and macros are FIRM), so that the base placement stays as the
+# frozen check compares it.
+proc legalise {movable} {
+  global block
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![apply $movable $inst]} {
+      lappend held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
   }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
+  detailed_placement
+  foreach {inst status} $held {
+    $inst setPlacementStatus $status
   }
+  check_placement -verbose
 }
-check_placement -verbose
+
+# The new cells are legalised beside their anchors
+legalise {{inst} {expr {[lsearch -exact $::added $inst] >= 0}}}
 
 # The patch's cells sit in the grant loop: repair sizes them and buffers
 # their fanout, and any base cell that it changes or moves is counted
@@ -218,33 +264,45 @@ foreach inst [$block getInsts] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization 75
-detailed_placement
-check_placement -verbose
+
+# Again only new cells, and those that repair resized, may move
+legalise {{inst} {
+  set name [$inst getName]
+  expr {[lsearch -exact $::added $inst] >= 0 || ![dict exists $::base_master $name]
+        || [dict get $::base_master $name] ne [[$inst getMaster] getName]}
+}}
+
+# Every signal and clock net on a new, moved or resized cell is routed again
+proc routed_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
 
 set moved 0
 set resized 0
 set added_count 0
 dict for {name location} $base_location {
   set inst [$block findInst $name]
-  if {$inst eq "NULL" || [$inst getLocation] ne $location} {
+  if {$inst eq "NULL"} {
     incr moved
+  } elseif {[$inst getLocation] ne $location} {
+    incr moved
+    lappend touched {*}[routed_nets $inst]
   } elseif {[[$inst getMaster] getName] ne [dict get $base_master $name]} {
     incr resized
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
+    lappend touched {*}[routed_nets $inst]
   }
 }
 foreach inst [$block getInsts] {
   if {![dict exists $base_location [$inst getName]]} {
     incr added_count
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
+    lappend touched {*}[routed_nets $inst]
   }
 }
 set count [expr {$added_count + $moved}]
@@ -266,24 +324,14 @@ foreach net $touched {
   }
 }
 puts "eco nets rerouted: [llength $touched]"
+set file [open $reports/eco_touched_nets.txt w]
+foreach net $touched {
+  puts $file [$net getName]
+}
+close $file
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-# A trial on a database that is only globally routed stops here
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) eq "global"} {
-  estimate_parasitics -global_routing
-  stage_report eco_global
-  write_db $work/eco_global.odb
-  exit
-}
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain after the ECO's detailed routing"
-}
-write_db $work/routed.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $reports/eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $reports/eco.spef
-}
-stage_report eco
+# Detailed routing follows in eco_route.tcl, in a session of its own
+estimate_parasitics -global_routing
+stage_report eco_global
+write_db $work/eco_global.odb

@@ -326,8 +326,10 @@ original_gates = {gate[1]: gate for gate in base_slice_original.gates}
 
 def tcl(item):
     kind = item[0]
+    # most patch cells drive a net of their own name, and a Verilog
+    # netlist can't hold a cell and a net of one name
     if kind == 'new':
-        return '{new %s}' % item[1]
+        return '{new %s_net}' % item[1]
     if kind == 'pin':
         return '{pin {%s} %s}' % (item[1], item[2])
     if kind == 'out':
