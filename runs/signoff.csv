@@ -37,6 +37,26 @@ hre_slice,setup_slack_ns,0.095645
 hre_slice,synth_cells,22908
 hre_slice,timed_endpoints,16506
 hre_slice,wire_length_um,171937
+hre_slice_eco,bench_latency_max_cycles,7
+hre_slice_eco,bench_redirected_latency_max_cycles,4
+hre_slice_eco,bench_redirected_requests_per_cycle,4
+hre_slice_eco,bench_requests_per_cycle,8
+hre_slice_eco,bench_steady_end_ns,11613.9
+hre_slice_eco,bench_steady_start_ns,9261.9
+hre_slice_eco,bench_transition_requests_per_cycle,5.838
+hre_slice_eco,cell_area_um2,3933.28
+hre_slice_eco,core_area_um2,8479.25
+hre_slice_eco,die_area_um2,8881.89
+hre_slice_eco,eco_cells,92
+hre_slice_eco,excepted_endpoints,0
+hre_slice_eco,exceptions,3
+hre_slice_eco,hold_slack_ns,0.006691
+hre_slice_eco,period_ns,1.176
+hre_slice_eco,power_mw,16.6597
+hre_slice_eco,setup_slack_ns,0.042324
+hre_slice_eco,synth_cells,23091
+hre_slice_eco,timed_endpoints,16518
+hre_slice_eco,wire_length_um,173064
 hre_top,bench_latency_max_cycles,7
 hre_top,bench_redirected_latency_max_cycles,4
 hre_top,bench_redirected_requests_per_cycle,4
