@@ -28,23 +28,54 @@ $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb 
 
 .PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
 
-# Sign-off of every level, partitions first, then the project's own checks
-# and the hand-off views. Every step runs, and the target fails at the end if
-# any did.
-SIGNOFF_JOBS ?= 8
+# Sign-off of every level and of the ECO revision's slice, then the
+# project's own checks and the hand-off views. Each sign-off run starts as
+# soon as its database is built (make -j runs it beside the rest of the
+# flow) and writes its exit status to a verdict file; the top's waits for
+# the partitions' runs, whose verdicts its levels check reads. Every step
+# runs, and the target fails at the end if any did.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_BRANCHES ?= 3
+SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 SIGNOFF_CORNERS := SS TT FF
+SIGNOFF_RUNS := $(FLOW_LEVELS) hre_slice_eco
+ECO_BUILD ?= build/eco
 
-.PHONY: signoff signoff-levels checks checks-clock checks-timing checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
-signoff: flow-final
+.PHONY: signoff signoff-verdicts signoff-levels checks checks-clock checks-timing checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
+signoff:
 	status=0; \
-	$(MAKE) --no-print-directory power-sources || status=1; \
-	$(MAKE) --no-print-directory signoff-levels || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_BRANCHES) signoff-verdicts || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  verdict=$$(cat $(SIGNOFF_OUT)/$$run.verdict 2>/dev/null); \
+	  echo "$$run: $$(grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$$run.log 2>/dev/null | tail -1) (exit $${verdict:-none})"; \
+	  test "$$verdict" = 0 || status=1; \
+	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+signoff-verdicts: power-sources $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).verdict)
+
+# One level's sign-off run; its verdict file holds the exit status
+signoff_run = mkdir -p $(SIGNOFF_OUT) && \
+	signoff run signoff/$(1).toml -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) $(2) $(SIGNOFF_FLAGS) \
+	  --out $(SIGNOFF_OUT)/$(1) > $(SIGNOFF_OUT)/$(1).log 2>&1; echo $$? > $(SIGNOFF_OUT)/$(1).verdict; \
+	grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$(1).log | tail -1
+
+$(SIGNOFF_OUT)/hre_slice.verdict: $(FLOW_BUILD)/hre_slice/final.gds signoff/hre_slice.toml
+	$(call signoff_run,hre_slice)
+$(SIGNOFF_OUT)/hre_redirect.verdict: $(FLOW_BUILD)/hre_redirect/final.gds signoff/hre_redirect.toml
+	$(call signoff_run,hre_redirect)
+$(SIGNOFF_OUT)/hre_top.verdict: $(FLOW_BUILD)/hre_top/final.gds signoff/hre_top.toml signoff/hre_top.power.toml \
+	$(SIGNOFF_OUT)/hre_slice.verdict $(SIGNOFF_OUT)/hre_redirect.verdict
+	$(call signoff_run,hre_top)
+$(SIGNOFF_OUT)/hre_slice_eco.verdict: $(ECO_BUILD)/final.gds $(ECO_BUILD)/hre_slice.json signoff/hre_slice_eco.toml
+	$(call signoff_run,hre_slice_eco,-D eco=$(ECO_BUILD))
+
+# Every level's run again, one after another
 signoff-levels:
 	status=0; \
 	for level in $(FLOW_LEVELS); do \

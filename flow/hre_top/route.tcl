@@ -34,3 +34,11 @@ set ::hold_margin 25
 # the ingress, crossing and reset synchroniser cells), where the global
 # route's estimate had 3
 set ::grt_slew_margin 30
+
+# Wires of 150 um at most after repair. The configuration bus's read-data
+# mux (AO221x2) drove rsp_data 165 um to the crossing in the west column
+# unbuffered: 235.6 ps at SS by the global route's estimate, 350.1 ps once
+# routed (limit 320). The longest nets of the top that a cell drives are the
+# configuration bus's (rsp_data 163 to 165 um, cfg_wdata up to 203 um) and
+# placement's buffers on the scan and configuration links (172 to 363 um).
+set ::grt_max_wire_length 150

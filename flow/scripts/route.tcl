@@ -12,6 +12,7 @@ set ::hold_margin 16
 set ::hold_buffer_percent 30
 set ::grt_top_layer $top_layer
 set ::grt_placement_options {}
+set ::grt_max_wire_length {}
 
 # Routing layers and capacity, with a level's own adjustments. Holding back
 # half of M2 for pin access left the slice with overflow that 50 rounds did
@@ -49,7 +50,11 @@ if {$step eq "global"} {
   stage_report grt_first
 
   # Repair against the routed estimate; moved cells are routed again
-  repair_design -slew_margin $::grt_slew_margin
+  set wire_options {}
+  if {$::grt_max_wire_length ne {}} {
+    set wire_options [list -max_wire_length $::grt_max_wire_length]
+  }
+  repair_design -slew_margin $::grt_slew_margin {*}$wire_options
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
   repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
