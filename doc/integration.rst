@@ -8,8 +8,8 @@ reasons behind the rules below in the Puno-HRE specification.
 Placement and clocks
 --------------------
 
-The quad is a hard macro of 408.9 x 136.6 um (see runs/ for the current
-outline). Its tag ports lie on the north edge above each slice and must face
+The quad is a hard macro of 434.59 x 152.01 um (the outline of the
+layout described in the README). Its tag ports lie on the north edge above each slice and must face
 the cache slices, its mesh ports on the south edge under mesh port *k*, the
 ring input on the west edge and the ring output on the east edge.
 ``core_clk`` enters at the southwest corner. The quad's ``core_clk``
@@ -83,6 +83,59 @@ first arrival. Requesters send only first arrivals, on ``mesh_in``. Within
 each class the mesh must keep the order of flits between one pair of ports.
 With these rules two quads that redirect to each other always drain (the
 two-quad bench and message model show it).
+
+Revisions
+---------
+
+The quad is delivered in two revisions with the same ports, pins, outline,
+clock tree and placement:
+
+========  ===================================================================
+Revision  What it is
+========  ===================================================================
+base      the frozen RTL and its layout; ``CTRL`` bit 1 is a stored spare
+ECO       the base layout with the same-home skip (Puno-HRE specification,
+          section Late change: same-home skip) added to each slice by an
+          ECO on the routed slice; the redirect partition is the base's
+========  ===================================================================
+
+With ``CTRL.SKIP_SAME_HOME`` clear, the ECO revision behaves at every port
+exactly as the base revision, so firmware that never sets the bit runs on
+either. The choice between the two waits for the coherence team's ordering
+review of the skip: the specification section named above states which
+requests skip and which order they give up (per line instead of per set,
+within the cases listed there). Take the ECO revision only once that review
+accepts the order rule; otherwise take the base.
+
+Configuration of the skip (ECO revision only):
+
+* ``CTRL.SKIP_SAME_HOME`` (bit 1) of each slice enables the skip for first
+  arrivals at that slice whose home is the slice under both epochs'
+  matrices. Set it during bring-up, after ``HOME_ID`` and the matrices and
+  before or with ``CTRL.ENABLE``, or later while no transition runs.
+* A ``CTRL`` write that would change the bit is refused from the accepted
+  ``START`` until ``SEQ_STATUS`` reports the transition over; it changes
+  nothing in ``CTRL`` and sets the sticky ``STATUS.SKIP_ERR`` (bit 4),
+  cleared by writing 1 to it. Firmware that changes the bit should read
+  ``STATUS`` afterwards.
+* A core reset clears the bit and ``SKIP_ERR``; a ring reset alone keeps
+  them.
+* Rewriting ``HOME_ID`` or the current epoch's matrix under traffic can
+  change a line's class between two of its requests, and their order is
+  then free. Write them only while the quad is idle.
+
+Views
+-----
+
+``make handoff`` builds the views of both revisions from the layout
+databases (they are not kept in the repository): for the base revision in
+``build/handoff/<level>/`` and for the ECO revision in
+``build/handoff/eco/<level>/``, for ``hre_slice``, ``hre_redirect`` and
+``hre_top``. Each holds the GDS, the abstract LEF, Liberty at the slow,
+typical and fast corners (each written in a session of its own), the final
+netlist, SPEF at SS, TT and FF, and the SDC of both modes (``func`` and
+``shift``) with their common part. The quad is integrated from the
+``hre_top`` views; the partition views are for flat timing and debug.
 
 Known limits
 ------------

@@ -28,7 +28,7 @@ $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb 
 
 .PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
 
-# Sign-off of every level and of the ECO revision's slice, then the
+# Sign-off of every level of both revisions, then the
 # project's own checks and the hand-off views. Each sign-off run starts as
 # soon as its database is built (make -j runs it beside the rest of the
 # flow) and writes its exit status to a verdict file; the top's waits for
@@ -40,7 +40,7 @@ SIGNOFF_FLAGS ?= --record
 SIGNOFF_OUT ?= build/signoff
 CHECKS_OUT ?= build/checks
 SIGNOFF_CORNERS := SS TT FF
-SIGNOFF_RUNS := $(FLOW_LEVELS) hre_slice_eco
+SIGNOFF_RUNS := $(FLOW_LEVELS) hre_slice_eco hre_top_eco
 ECO_BUILD ?= build/eco
 
 .PHONY: signoff signoff-verdicts signoff-levels checks checks-clock checks-timing checks-util checks-slvt checks-scan checks-xprop checks-cases handoff
@@ -204,7 +204,8 @@ power-sources: $(FLOW_BUILD)/hre_top/pdn.odb scripts/power/bump_sources.tcl
 	  openroad -no_init -no_splash -exit scripts/power/bump_sources.tcl
 	diff -u signoff/hre_top.power.toml $(CHECKS_OUT)/hre_top.power.toml
 
-# Hand-off views of every level: GDS, abstract LEF, Liberty at each corner,
+# Hand-off views of every level of both revisions (the ECO revision's
+# under eco/): GDS, abstract LEF, Liberty at each corner,
 # the final netlist and parasitics that sign-off wrote, and the constraints
 HANDOFF_OUT ?= build/handoff
 handoff: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstract/$(level).lef)
@@ -217,6 +218,7 @@ handoff: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstract/$(level)
 	  for corner in $(SIGNOFF_CORNERS); do cp $(SIGNOFF_OUT)/$$level/parasitics/$$corner.spef $$out/$${level}_$$corner.spef; done; \
 	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc constraints/hre_common.sdc $$out/; \
 	done
+	$(MAKE) --no-print-directory eco-handoff
 
 # The top's own abstract, for the chip
 $(eval $(call flow_abstract_rule,hre_top))

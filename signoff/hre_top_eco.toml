@@ -1,0 +1,126 @@
+# Quad top, ECO revision (same-home skip): the base top's routed database
+# with the ECO slices, against the patched RTL
+include = ["signoff/hre_top.limits.toml", "signoff/hre_top.power.toml"]
+design = "$eco/hre_top.json"
+
+# The base flow's build folder, the ECO's and the sign-off runs' folder,
+# which make passes with -D build=... -D eco=... -D signoff=...; make
+# eco-design writes the design description
+[vars]
+build = "build/flow"
+eco = "build/eco"
+signoff = "build/signoff"
+
+# The top's own RTL is not patched, so the resynthesized patched copy gives
+# the base netlist
+[files]
+synth = "$eco/top/hre_top/synth.v"
+odb = "$eco/top/hre_top/final.odb"
+gds = "$eco/top/hre_top/final.gds"
+
+# Port budgets beyond the locked ones: scan ports in the functional mode
+# (the ring_clk chain's have more) and every port in shift
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.470]
+output_ns = [0.0, 0.470]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hre_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hre_top_shift.sdc"]
+
+# Clock-domain crossings: the configuration crossing between ring_clk and
+# core_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_crossing.req", "u_crossing.ack"]
+reason = "request and acknowledge of the configuration crossing, each taken by the other side through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_write", "u_crossing.held_addr", "u_crossing.held_wdata"]
+reason = "the ring side's access, held from before the request rises until the acknowledge comes back, read on the core side only with the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_crossing.held_rdata"]
+reason = "read data held by the core side before it raises the acknowledge, read by the ring node only with the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+modes = ["func"]
+reason = "core reset, asserted and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_crossing.u_ring_up_sync.stage1"]
+modes = ["func"]
+reason = "ring reset, through the ring side's reset synchronizer and, on the core side, the synchronizer that holds off issue until the ring side is out of reset"
+
+[[crossing]]
+scheme = "static"
+from = ["u_redirect.cfg_rdata"]
+reason = "bits 31:16 of the redirect's read data are tied low, since its one register (DRAIN) is 16 bits wide, so its timing view gives them no clock"
+
+# Hardened partitions: the ECO slice, signed off by its own ECO run, and
+# the base redirect with its base run
+[[macro]]
+name = "hre_slice"
+lef = "$eco/abstract/hre_slice.lef"
+gds = "$eco/final.gds"
+lib = { slow = "$eco/abstract/hre_slice_slow.lib", typical = "$eco/abstract/hre_slice_typical.lib", fast = "$eco/abstract/hre_slice_fast.lib" }
+report = "$signoff/hre_slice_eco/report.json"
+
+[[macro]]
+name = "hre_redirect"
+lef = "$build/hre_redirect/abstract/hre_redirect.lef"
+gds = "$build/hre_redirect/final.gds"
+lib = { slow = "$build/hre_redirect/abstract/hre_redirect_slow.lib", typical = "$build/hre_redirect/abstract/hre_redirect_typical.lib", fast = "$build/hre_redirect/abstract/hre_redirect_fast.lib" }
+report = "$signoff/hre_redirect/report.json"
+
+# The SRAMs inside the slices
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/macros/fakeram7_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched on the placed database"
+
+# The base top's final layout, as the DEF written with its database and
+# copied when the ECO top is built. The ECO leaves that database as it was,
+# and signoff takes no start that equals the final one.
+[frozen]
+start = "$eco/top/hre_top/base.def"
+keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "placement"]
+
+# The specification's ECO budget: 400 cells added or moved
+[[goal]]
+figure = "eco_cells"
+value = "cells_added + cells_moved"
+max = 400
