@@ -1,6 +1,7 @@
-"""Design description of the ECO revision for its sign-off: the slice's own
-description with every source taken from the patched copy, and the bench
-runs of the sign-off list.
+"""Design description of a level of the ECO revision for its sign-off (the
+slice's from designs/hre_slice.json, the top's from design.json): the
+level's own description with every source taken from the patched copy, and
+the bench runs of the sign-off list.
 
 usage: design_json.py DESIGN_JSON ECO_SRC RUNS OUTPUT
 """
