@@ -81,10 +81,13 @@ ECO_STAGE_ENV = FLOW_LEVEL=hre_slice FLOW_WORK=$(abspath $(ECO_BUILD)) FLOW_DIR=
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARS=$(abspath $(FLOW_BUILD))/hre_slice/orfs/objects/asap7/hre_slice/base/vars.tcl
 
-# A new base also clears the pins that routing on the old one stopped at
-$(ECO_BUILD)/base.odb: $(ECO_BASE_DB)
-	mkdir -p $(ECO_BUILD)
-	rm -f $(ECO_BUILD)/reports/eco_access_pins.txt
+# A new base starts from the pins of eco/access_pins.txt: those on which
+# detailed routing stopped (DRT-1231) on the base of record, in the first
+# and second attempts of both its runs (the ECO stage is repeatable). A pin
+# that the base doesn't have is skipped.
+$(ECO_BUILD)/base.odb: $(ECO_BASE_DB) eco/access_pins.txt
+	mkdir -p $(ECO_BUILD)/reports
+	cp eco/access_pins.txt $(ECO_BUILD)/reports/eco_access_pins.txt
 	cp $< $@
 
 $(ECO_BUILD)/eco_global.odb: $(ECO_BUILD)/base.odb $(ECO_BUILD)/synth.v eco/eco_stage.tcl eco/slice_patch.tcl eco/check_patch.py eco/netlist_sim.py
