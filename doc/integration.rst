@@ -144,3 +144,16 @@ A redirected old-epoch straggler can reach its new home after a
 current-epoch request to the same line that its requester sent later; the
 quad cannot see that order, so requesters should not reuse a line across the
 move to the new hash before their earlier requests have been answered.
+
+Open items
+----------
+
+* Release 1.0 is not made. Both revisions sign off at every level, but the
+  ECO revision's top only from a run stage by stage, not yet from one
+  ``make signoff`` on a clean checkout.
+* The ECO revision waits for the coherence team's ordering review of the
+  skip (see Revisions).
+* The quad's setup margin at SS is thin: +6.5 ps at sign-off in the last
+  build from a clean checkout. Flat hold at FF over the three levels is
+  +5.8 ps.
+* The two-quad bench has run on the base revision only.

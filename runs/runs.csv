@@ -22,3 +22,10 @@ hre_redirect-backend-3,signoff,120.3,0.0,6.5,0,0,2794.7
 hre_top-final-1,signoff,6.4,0.0,-29.3,0,0,1682.9
 hre_top-final-2,signoff,74.1,0.0,-1.1,0,4,1612.7
 hre_top-final-3,signoff,46.8,0.0,7.1,0,0,1786.3
+hre_top-final-4,signoff,13.4,0.0,9.3,0,0,2530.1
+hre_slice_eco-final-1,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_top_eco-final-1,signoff,13.4,0.0,9.3,0,0,2530.1
+hre_slice-make-signoff-1,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_redirect-make-signoff-1,signoff,107.7,0.0,5.8,0,0,2831.1
+hre_top-make-signoff-1,signoff,6.5,0.0,8.9,0,0,2493.6
+hre_slice_eco-make-signoff-1,signoff,42.3,0.0,6.7,0,0,3933.3
