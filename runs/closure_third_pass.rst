@@ -136,3 +136,12 @@ This run's commit had the targets of the ECO slice but not yet those of the
 ECO top, whose sign-off above ran stage by stage on the stage-by-stage
 base top. ``make signoff`` covers both revisions from commit 3e79af5 on,
 and has not yet run from a clean checkout in that form.
+
+Release runs
+------------
+
+``signoff run signoff/hre_slice.toml --release`` on the slice of the
+stage-by-stage build (the same figures as the clean run's slice, which the
+record check confirms): **SIGNOFF PASS**, 29 checks, among them the goal on
+``die_area_um2`` and the record (21 figures). The release runs of
+``hre_redirect``, ``hre_top`` and both ECO configurations have not run.

@@ -31,7 +31,10 @@ from a stage-by-stage run (commit 1d04bc2, on the stage-by-stage base top of
 e8c763d), since its make targets landed after that run had started; `make
 signoff` and `make handoff` cover both revisions from commit 3e79af5 on and
 have not yet run from a clean checkout in that form. **Release 1.0 is not
-made**: `signoff run --release` has not run on any configuration. The
+made**: of the release runs, only `signoff run signoff/hre_slice.toml
+--release` has run (SIGNOFF PASS, 29 checks, the outline goal and the
+record among them, on the slice of the stage-by-stage build, whose figures
+equal the clean run's); the other four configurations' have not. The
 redirect does not change in the ECO revision, and its base sign-off stands
 for both.
 
