@@ -75,6 +75,34 @@ $(SIGNOFF_OUT)/hre_top.verdict: $(FLOW_BUILD)/hre_top/final.gds signoff/hre_top.
 $(SIGNOFF_OUT)/hre_slice_eco.verdict: $(ECO_BUILD)/final.gds $(ECO_BUILD)/hre_slice.json signoff/hre_slice_eco.toml
 	$(call signoff_run,hre_slice_eco,-D eco=$(ECO_BUILD))
 
+# Release: every configuration of both revisions again with the release
+# bars (goals, the figures within 2% of the run record that make signoff
+# wrote, nothing open), on the databases that make signoff built. Each run
+# goes into <run>.release beside its run of record, whose report the
+# later levels' checks still read; every run goes ahead, and the target
+# fails at the end if any did.
+RELEASE_BRANCHES ?= 3
+SIGNOFF_VARS_hre_slice_eco = -D eco=$(ECO_BUILD)
+SIGNOFF_VARS_hre_top_eco = -D eco=$(ECO_BUILD) -D signoff=$(SIGNOFF_OUT)
+
+.PHONY: release release-verdicts
+release:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j$(RELEASE_BRANCHES) release-verdicts || status=1; \
+	for run in $(SIGNOFF_RUNS); do \
+	  verdict=$$(cat $(SIGNOFF_OUT)/$$run.release.verdict 2>/dev/null); \
+	  echo "$$run --release: $$(grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$$run.release.log 2>/dev/null | tail -1) (exit $${verdict:-none})"; \
+	  test "$$verdict" = 0 || status=1; \
+	done; \
+	exit $$status
+
+release-verdicts: $(foreach run,$(SIGNOFF_RUNS),$(SIGNOFF_OUT)/$(run).release.verdict)
+
+$(SIGNOFF_OUT)/%.release.verdict: $(SIGNOFF_OUT)/%.verdict
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) -D build=$(FLOW_BUILD) $(SIGNOFF_VARS_$*) --release \
+	  --out $(SIGNOFF_OUT)/$*.release > $(SIGNOFF_OUT)/$*.release.log 2>&1; echo $$? > $@; \
+	grep -h '^SIGNOFF' $(SIGNOFF_OUT)/$*.release.log | tail -1
+
 # Every level's run again, one after another
 signoff-levels:
 	status=0; \
