@@ -14,7 +14,7 @@ SIM_MODELS := $(wildcard tb/models/*.v)
 -include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: pictures help ci ci-flow ci-early lock design bench mutants model sim lint
+.PHONY: pictures help ci ci-flow ci-early ci-quads lock design bench mutants model sim lint
 
 help:
 	@echo "make ci       checks run by continuous integration"
@@ -37,12 +37,17 @@ mutants:
 # Continuous integration: function checks at every level (mutants and
 # coverage at the top, where the bench runs), the slice flow through global
 # placement with its floorplan checks, synthesis of the other two levels,
-# then the early constraint checks of every level
+# then the early constraint checks of every level and the two-quad benches
 CI_JOBS ?= 4
 
 ci:
 	$(MAKE) -j4 ci-function-hre_top ci-function-hre_slice ci-function-hre_redirect ci-flow NUM_CORES=$(CI_JOBS)
 	$(MAKE) ci-early
+	$(MAKE) ci-quads
+
+# Two-quad benches: both mesh classes, the one-class mesh that must hang,
+# and the ECO revision's
+ci-quads: sim-quads sim-quads-one-class eco-sim-quads
 
 ci-function-hre_top:
 	signoff run signoff/hre_top.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out build/signoff/hre_top.function

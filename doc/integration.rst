@@ -156,4 +156,6 @@ Open items
 * The quad's setup margin at SS is thin: +6.5 ps at sign-off in the last
   build from a clean checkout. Flat hold at FF over the three levels is
   +5.8 ps.
-* The two-quad bench has run on the base revision only.
+* The two-quad bench runs on both revisions; on the ECO revision, with the
+  bit set, only with dones slowed to 40 to 400 cycles, so that same-home
+  requests meet walks of their sets (a few dozen a run).

@@ -312,3 +312,42 @@ eco-handoff: $(ECO_BUILD)/abstract/hre_slice.lef $(ECO_TOP)/abstract/hre_top.lef
 	$(call eco_handoff,hre_slice,$(ECO_BUILD),$(ECO_SIGNOFF_SLICE)); \
 	$(call eco_handoff,hre_redirect,$(FLOW_BUILD)/hre_redirect,$(ECO_SIGNOFF_REDIRECT)); \
 	$(call eco_handoff,hre_top,$(ECO_TOP),$(ECO_SIGNOFF_TOP))
+
+# Two-quad bench on the ECO revision: the frozen two-quad bench with
+# eco/quads.patch (the skip bit written by +skip, deliveries of skipping
+# requests accepted on their own lane at any time, walks held open longer so
+# that skipping requests meet walks of their sets, and a count of those that
+# must not be zero). With the bit clear it is the base run on the patched
+# RTL; with it set, three seeds. The same bench with the bit set must fail
+# on the base RTL, which has no skip.
+ECO_QUADS = $(ECO_BUILD)/quads
+ECO_QUADS_MODELS = $(SIM_MODELS)
+
+$(ECO_QUADS)/hre_quads_tb.sv: tb/hre_quads_tb.sv eco/quads.patch
+	mkdir -p $(ECO_QUADS)
+	cp tb/hre_quads_tb.sv $@.tmp
+	patch --fuzz=0 --forward --quiet $@.tmp < eco/quads.patch
+	mv $@.tmp $@
+
+$(ECO_QUADS)/eco/Vhre_quads_tb: $(ECO_QUADS)/hre_quads_tb.sv $(ECO_SRC)/rtl.patched $(SIM_MODELS)
+	mkdir -p $(ECO_QUADS)/eco
+	verilator --binary --timing -j $(ECO_JOBS) -I$(ECO_SRC)/rtl -Wno-fatal -DHRE_TWO_CLASSES --Mdir $(ECO_QUADS)/eco \
+	  --top-module hre_quads_tb $< $(addprefix $(ECO_SRC)/,$(RTL)) $(SIM_MODELS) -o Vhre_quads_tb
+
+$(ECO_QUADS)/base/Vhre_quads_tb: $(ECO_QUADS)/hre_quads_tb.sv $(RTL) $(RTL_INCLUDES) $(SIM_MODELS)
+	mkdir -p $(ECO_QUADS)/base
+	verilator --binary --timing -j $(ECO_JOBS) -Irtl -Wno-fatal -DHRE_TWO_CLASSES --Mdir $(ECO_QUADS)/base \
+	  --top-module hre_quads_tb $< $(RTL) $(SIM_MODELS) -o Vhre_quads_tb
+
+.PHONY: eco-sim-quads
+eco-sim-quads: $(ECO_QUADS)/eco/Vhre_quads_tb $(ECO_QUADS)/base/Vhre_quads_tb
+	set -e; \
+	$(ECO_QUADS)/eco/Vhre_quads_tb +seed=1 +skip=0 > $(ECO_QUADS)/eco_skip0_seed1.log; \
+	grep -q '^BENCH PASS' $(ECO_QUADS)/eco_skip0_seed1.log; \
+	for seed in 1 2 3; do \
+	  $(ECO_QUADS)/eco/Vhre_quads_tb +seed=$$seed +skip=1 > $(ECO_QUADS)/eco_skip1_seed$$seed.log; \
+	  grep -q '^BENCH PASS' $(ECO_QUADS)/eco_skip1_seed$$seed.log; \
+	done; \
+	$(ECO_QUADS)/base/Vhre_quads_tb +seed=1 +skip=1 > $(ECO_QUADS)/base_skip1_seed1.log || true; \
+	grep -q '^BENCH FAIL' $(ECO_QUADS)/base_skip1_seed1.log; \
+	grep '^FIGURE\|^BENCH' $(ECO_QUADS)/*.log

@@ -133,6 +133,45 @@ no check fails. ``make sim-quads-one-class`` on the same RTL, which joins
 as before (``HANG at cycle 11110``), so that target passes only when it
 reports the hang.
 
+ECO revision
+------------
+
+``make eco-sim-quads`` runs the same bench on the ECO revision's patched RTL,
+with eco/quads.patch applied to a copy of the bench: ``+skip=1`` writes
+``SKIP_SAME_HOME`` with the enable in every slice of both quads; a
+first arrival whose homes under both matrices are the delivering slice is
+then accepted on its own lane at any time (section Late change: same-home
+skip of the specification), rather than only before the rehome command of
+its set or after its walk; with the bit set the dones come 40 to 400 cycles
+after the rehome command instead of 1 to 40, so that walks stay open long
+enough for same-home requests to meet them; and the run fails if no
+same-home request left between its set's rehome command and its walk's end
+(figure ``two_quad_skipped_in_walk``). The per-line order check and every
+other check stand as in the base bench.
+
+``make ci-quads`` with a temporary ``QUADS_BUILD`` and ``ECO_BUILD``, on the
+RTL of commit e20d3f2 patched by eco/rtl.patch, with the bench patch of the
+commit that adds the target:
+
+=====================  ======================  ==========================
+Run                    requests per cycle      skipped in walk, verdict
+=====================  ======================  ==========================
+bit clear, seed 1      6.120 (8,757-37,523)    -, BENCH PASS
+bit set, seed 1        5.152 (8,757-129,521)   66, BENCH PASS
+bit set, seed 2        5.072 (8,706-128,951)   46, BENCH PASS
+bit set, seed 3        4.796 (8,732-129,853)   57, BENCH PASS
+base RTL, bit set      5.106 (8,757-129,980)   0, BENCH FAIL (28 errors)
+=====================  ======================  ==========================
+
+With the bit clear the run is identical to the base run (same rate and
+window). The rate with the bit set is lower because the dones are slower,
+not because of the skip. The last row is the check's bad input: the base
+RTL ignores the bit, so its same-home requests wait for their walks, some
+leave at the new home on the redirected lane, and none leaves during a
+walk; the target requires that run to fail. ``make ci`` runs
+``sim-quads``, ``sim-quads-one-class`` and ``eco-sim-quads`` (about 3
+minutes).
+
 Not covered
 -----------
 

@@ -96,8 +96,9 @@ top's frozen check starts from the base top's DEF, since sign-off takes no
 start equal to the final database, and that comparison reports 2 nets
 rerouted (not a kept item; the cause is not found); the top's LVS does not
 look inside the slices, so only the merged GDS's instance count shows that
-the ECO top holds the ECO slices; the two-quad bench has not run on the ECO
-revision; and the reference model checks timing exactly only where the
+the ECO top holds the ECO slices; the two-quad bench meets walks with
+skipping requests only a few dozen times a run (runs/two_quad.rst); and the
+reference model checks timing exactly only where the
 specification fixes it. signoff/pending lists what sign-off leaves open.
 
 ## Tools
@@ -116,11 +117,13 @@ The test command is `bash .ci/run`, which runs `make ci`:
 - the flow of `hre_slice` through global placement, which stops on an
   unconstrained endpoint or a constraint that matches nothing, and the
   checks of the placed design against its floorplan and scan targets;
-- `signoff run --early` at every level.
+- `signoff run --early` at every level;
+- the two-quad benches (`make ci-quads`): both mesh classes, the one-class
+  mesh that must hang, and the ECO revision with the skip bit clear and set.
 
 `make sim` runs every bench run on the RTL with Verilator, `make sim-quads`
-the two-quad bench and `make eco-sim` the bench on the ECO revision's
-patched RTL; `make model` runs the protocol models.
+the two-quad bench, `make eco-sim` the bench on the ECO revision's
+patched RTL and `make eco-sim-quads` the two-quad bench on it; `make model` runs the protocol models.
 
 `make signoff` builds every level of both revisions from RTL to GDS, runs
 `signoff run --record` on each (the partitions and the ECO stage beside the
