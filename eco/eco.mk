@@ -113,7 +113,9 @@ $(ECO_BUILD)/routed.odb: $(ECO_BUILD)/eco_global.odb eco/eco_route.tcl
 	done; \
 	exit 1
 
-$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds: $(ECO_BUILD)/routed.odb flow/scripts/finish.tcl
+# One run makes all four files (a grouped target: as separate targets, make
+# -j ran the stage twice at once)
+$(ECO_BUILD)/final.odb $(ECO_BUILD)/final.gds $(ECO_BUILD)/final.def $(ECO_BUILD)/final.v &: $(ECO_BUILD)/routed.odb flow/scripts/finish.tcl
 	cp flow/scripts/finish.tcl $(ECO_BUILD)/logs/finish.tcl
 	$(ECO_STAGE_ENV) openroad -no_init -no_splash -exit -threads $(ECO_JOBS) \
 	  -log $(ECO_BUILD)/logs/finish.log $(ECO_BUILD)/logs/finish.tcl
@@ -155,10 +157,14 @@ ECO_TOP_ENV = FLOW_LEVEL=hre_top FLOW_WORK=$(abspath $(ECO_TOP)) FLOW_DIR=$(absp
 .PHONY: eco-top
 
 # The base top's resolved ORFS variables name the base build folder, which
-# the stages would otherwise take their blocks from
-$(ECO_TOP)/vars.tcl: $(FLOW_BUILD)/hre_top/orfs/objects/asap7/hre_top/base/vars.tcl
+# the stages would otherwise take their blocks from. The top's synthesis
+# writes them (ORFS's vars target), so that is the prerequisite: with the
+# file itself, make on an empty build/ had no rule for it.
+ECO_TOP_BASE_VARS = $(FLOW_BUILD)/hre_top/orfs/objects/asap7/hre_top/base/vars.tcl
+$(ECO_TOP)/vars.tcl: $(FLOW_BUILD)/hre_top/synth.v
 	mkdir -p $(ECO_TOP)
-	echo 'source $(abspath $<)' > $@
+	test -f $(ECO_TOP_BASE_VARS)
+	echo 'source $(abspath $(ECO_TOP_BASE_VARS))' > $@
 	echo 'set env(FLOW_BUILD) $(abspath $(ECO_TOP_BUILD))' >> $@
 
 $(ECO_TOP_BUILD)/blocks.linked: $(ECO_BUILD)/final.gds $(ECO_BUILD)/abstract/hre_slice.lef \

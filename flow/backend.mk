@@ -22,8 +22,9 @@ $(FLOW_BUILD)/%/grt.odb: $(FLOW_BUILD)/%/cts.odb $(BACKEND_STAGE) flow/scripts/r
 $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/scripts/route.tcl $(call level_script,route)
 	export ROUTE_STEP=detail; $(call flow_stage,$*,route,route_detail)
 
-# Fill, final database, DEF, netlist and GDS
-$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
+# Fill, final database, DEF, netlist and GDS, all from one run of the
+# stage (the ECO top's frozen check starts from the DEF)
+$(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
 	$(call flow_stage,$*,finish)
 
 .PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
