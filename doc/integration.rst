@@ -148,14 +148,17 @@ move to the new hash before their earlier requests have been answered.
 Open items
 ----------
 
-* Release 1.0 is not made. Both revisions sign off at every level, but the
-  ECO revision's top only from a run stage by stage, not yet from one
-  ``make signoff`` on a clean checkout.
+* Release 1.0 is not made. Both revisions sign off at every level, and
+  ``signoff run --release`` passes on every configuration, in one build
+  from a clean checkout; but that build's ECO part ran after a fix of the
+  make rules, in the same build, so one uninterrupted ``make signoff`` from
+  a clean checkout is still to run. The views of both revisions come from
+  that build.
 * The ECO revision waits for the coherence team's ordering review of the
   skip (see Revisions).
-* The quad's setup margin at SS is thin: +6.5 ps at sign-off in the last
-  build from a clean checkout. Flat hold at FF over the three levels is
-  +5.8 ps.
+* The quad's setup margin at SS is thin: +5.7 ps at sign-off in the last
+  build from a clean checkout (+6.5 ps in the one before). Flat hold at FF
+  over the three levels is +5.5 ps in both revisions.
 * The two-quad bench runs on both revisions; on the ECO revision, with the
   bit set, only with dones slowed to 40 to 400 cycles, so that same-home
   requests meet walks of their sets (a few dozen a run).

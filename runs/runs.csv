@@ -29,3 +29,8 @@ hre_slice-make-signoff-1,signoff,95.6,0.0,6.6,0,0,3922.5
 hre_redirect-make-signoff-1,signoff,107.7,0.0,5.8,0,0,2831.1
 hre_top-make-signoff-1,signoff,6.5,0.0,8.9,0,0,2493.6
 hre_slice_eco-make-signoff-1,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_slice-make-signoff-2,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_redirect-make-signoff-2,signoff,107.7,0.0,5.8,0,0,2831.1
+hre_top-make-signoff-2,signoff,5.7,0.0,8.2,0,0,2482.8
+hre_slice_eco-make-signoff-2,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_top_eco-make-signoff-2,signoff,5.7,0.0,8.2,0,0,2482.8

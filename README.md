@@ -14,29 +14,36 @@ on the routed slice.
 
 ![hre_top routed](runs/hre_top_routed.png)
 
-The routed top of the `make signoff` run of cbc6273 (runs/closure_third_pass.rst): the four
-slices along the north edge, the redirect centred on the south, the channel
-above the redirect, the south strip under it with the P, PR and E
-registers, and the M7 straps over everything. The routed partitions are in
-runs/hre_slice_routed.png and runs/hre_redirect_routed.png.
+The routed top of the build of runs/release_candidate.rst (clean checkout of
+e20d3f2): the four slices along the north edge, the redirect centred on the
+south, the channel above the redirect, the south strip under it with the P,
+PR and E registers, and the M7 straps over everything. The routed
+partitions of the same build are in runs/hre_slice_routed.png and
+runs/hre_redirect_routed.png.
 
 ## Status
 
-**Both partitions and the top of the base revision, and the ECO
-revision's slice, give SIGNOFF PASS in one `make signoff` from a clean
-checkout** of commit cbc6273 with `build/` empty (271.5 minutes of wall
-time, exit 0; runs/make_signoff/summary.txt), and the project's own checks
-pass in the same run. The ECO revision's top gives SIGNOFF PASS too, but
-from a stage-by-stage run (commit 1d04bc2, on the stage-by-stage base top of
-e8c763d), since its make targets landed after that run had started; `make
-signoff` and `make handoff` cover both revisions from commit 3e79af5 on and
-have not yet run from a clean checkout in that form. **Release 1.0 is not
-made**: of the release runs, only `signoff run signoff/hre_slice.toml
---release` has run (SIGNOFF PASS, 29 checks, the outline goal and the
-record among them, on the slice of the stage-by-stage build, whose figures
-equal the clean run's); the other four configurations' have not. The
-redirect does not change in the ECO revision, and its base sign-off stands
-for both.
+**Every level of both revisions gives SIGNOFF PASS, and `signoff run
+--release` passes on all five configurations**, in one build that started
+as `make signoff` on a clean clone of commit e20d3f2 with `build/` empty
+(runs/release_candidate.rst, with the log excerpts in runs/make_signoff/).
+**Release 1.0 is not made yet**, because that build was not one
+uninterrupted `make signoff`: the run built every level of the base and the
+ECO slice and signed off the base (slice, redirect, top: SIGNOFF PASS), but
+two faults in the make rules stopped the ECO revision (the ECO slice's
+finishing stage ran twice at once under `make -j`, and the ECO top's start
+had no rule for the base top's DEF). Commit bf2298e fixes both, and a
+third that a dry run on an empty `build/` showed; the same build then went
+on at bf2298e (`make` of the two ECO verdicts, then `make signoff`, which
+found the five verdicts up to date and ran the project's own checks and
+both revisions' hand-off views). Nothing that the flow or the sign-off
+reads differs between e20d3f2 and the commits after it: RTL, constraints,
+flow scripts, patches and configurations are the same, and the later
+commits change make rules, the two-quad bench's ECO patch, records and
+documents. One uninterrupted `make signoff` from a clean checkout at
+bf2298e or later, then `make release`, makes release 1.0; that is the open
+item. The redirect does not change in the ECO revision, and its base
+sign-off stands for both.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
@@ -46,26 +53,30 @@ model`), coverage and mutants at the top. From now on an RTL change needs a
 reason from a report, a review or a failing test. The ECO revision's RTL is
 the patch eco/rtl.patch on that RTL.
 
+Figures below are from that build (the clean checkout of e20d3f2, its ECO
+part continued at bf2298e) unless the row names another run.
+
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
-| Throughput, outside a transition | 8.0 requests per cycle | 8.000 | 8.000 (bit clear) | bench `test=workload` in the top's sign-off; `make signoff` of cbc6273 (clean checkout); ECO: 1d04bc2 |
+| Throughput, outside a transition | 8.0 requests per cycle | 8.000 | 8.000 (bit clear) | bench `test=workload` in the top's sign-off |
 | Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from `mesh_in`, 4 from `mesh_redirect`) | 7 | as above |
 | Redirected class alone | no limit | 4.000 requests per cycle (one per port), latency 4 | 4.000, latency 4 | as above |
-| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | not run | `make sim-quads`, `make sim-quads-one-class`, runs/two_quad.rst |
+| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (4.796 to 5.152, slower dones), 46 to 66 skipping requests leave during walks | `make sim-quads`, `make sim-quads-one-class`, `make eco-sim-quads` (commit 2a3f1c3), runs/two_quad.rst |
 | Throughput during a transition | no limit | 5.838 requests per cycle | 5.838 (bit clear) | bench `test=workload` |
 | ECO bench runs | pass | | 21 runs pass, the skip runs among them | `make eco-sim`; 12 of them in the ECO sign-off |
 | Line and branch coverage | 90% | 766 of 766 lines, 340 of 340 branches | 100%, 100% | coverage in the top's sign-off |
-| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`) | 28 of 30, 18 of 20 | mutants in the top's sign-off; doc/verification.rst |
+| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`, commit 253c610) | 28 of 30, 18 of 20 | mutants in the top's sign-off; doc/verification.rst |
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | | `make model`, doc/models.rst |
-| Slice sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` of cbc6273 (clean checkout) |
-| Redirect sign-off | PASS | **SIGNOFF PASS**, 26 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` of cbc6273 (clean checkout) |
-| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +6.5 ps, hold +8.9 ps, 73.16 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +13.4 ps, hold +9.3 ps, 73.19 mW, VDD drop 1.85% | base: `make signoff` of cbc6273 (clean checkout); ECO: `signoff run signoff/hre_top_eco.toml --record` on the build of 3e79af5 (commit 1d04bc2) |
-| Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` of cbc6273 (clean checkout) |
+| Slice sign-off | PASS | **SIGNOFF PASS**, 28 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` |
+| Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` |
+| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +5.7 ps, hold +8.2 ps, 73.09 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +5.7 ps, hold +8.2 ps, 73.12 mW, VDD drop 1.85% | `make signoff` |
+| Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30: **SIGNOFF PASS**; top: running at this commit | `make release` (its commands, in that build) |
+| Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` |
 | ECO cells added or moved | at most 400 | | slice 92 added, none moved; top none | goals in the ECO sign-offs |
-| Flat timing over the three levels | met at SS and FF | setup +6.8 ps (SS), hold +5.8 ps (FF) | setup +19.0 ps (SS), hold +5.8 ps (FF) | `make checks`, `make signoff` of cbc6273 (clean checkout); ECO: `make eco-checks` on the build of 3e79af5 |
-| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 561.2 ps at SS, skew 55.8 ps at most | 558.0 ps at SS, skew 57.4 ps at most | as above |
+| Flat timing over the three levels | met at SS and FF | setup +11.5 ps (SS), hold +5.5 ps (FF) | setup +7.7 ps (SS), hold +5.5 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
+| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 561.6 ps at SS, skew 60.8 ps at most | 561.6 ps at SS, skew 60.1 ps at most | as above |
 | Scan shift, four-state reset | every chain flushes; control outputs known | 31 chains; 78 control outputs | slice 4 and top 23 chains; 52 control outputs | as above |
-| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.5% | 0%; slice 59.3% (grant region 65.0%), top 66.6% | as above |
+| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.5% | 0%; slice 59.3% (grant region 65.0%), top 66.5% | as above |
 | Cells, all levels (plan about 108,000) | | 104,370 | 104,954 | `all_levels_cells` of the top's sign-off |
 
 Outlines at RTL freeze, derived from the starting utilizations:
@@ -77,21 +88,26 @@ Outlines at RTL freeze, derived from the starting utilizations:
 | `hre_top` | 434.59 x 152.01 um (66,062.3 um2; 2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um) | the partitions' outlines | 66.5% |
 
 Each is a goal on `die_area_um2` in its level's sign-off configuration
-(added after the `make signoff` run of cbc6273).
+(added after the `make signoff` run of cbc6273); the release runs pass them.
 
-Open items that are known: `make signoff` has not run from a clean checkout
-with the ECO revision's top in it, and release 1.0 is not made; the top's
-setup margin is thin and varies between builds (+6.5 ps at sign-off in the
-`make signoff` run, +13.4 ps in the stage-by-stage build of the same flow,
-whose placement was made on an earlier redirect build's views; its tree took
-2,533 hold buffers against 1,542 there); flat hold at FF is +5.8 ps, at the
-edge of the 4 to 6 ps that flat timing reads worse inside a block; the
+Open items that are known: release 1.0 waits for one uninterrupted `make
+signoff` from a clean checkout at bf2298e or later (see Status); the top's
+setup margin is thin and varies between builds of the same flow (+5.7 ps
+at sign-off in this build, +6.5 ps in the clean run of cbc6273, +13.4 ps
+in the stage-by-stage build, whose placement was made on an earlier
+redirect build's views; the tree took 1,999 hold buffers here, 2,533 in
+the run of cbc6273 and 1,542 stage by stage), and the partitions and the
+ECO slice reproduce to the last digit while the top does not; flat hold at
+FF is +5.5 ps, at the edge of the 4 to 6 ps that flat timing reads worse
+inside a block; the
 redirect's hold repair keeps 10 ps of margin where the slice keeps 16 ps,
 since 16 ps reached its buffer cap; the top's hold buffers on the mesh input
 ports come from the ports' zero minimum input delay under full derate
-(runs/top_findings.rst); the ECO stage's detailed routing stops on pins
-without an access point (DRT-1231) on nets that it did not touch, and is run
-again with those nets routed anew (seeded from eco/access_pins.txt); the ECO
+(runs/top_findings.rst); the ECO stage's detailed routing stopped on pins
+without an access point (DRT-1231) on nets that it did not touch; it now
+routes those nets anew from its first attempt (eco/access_pins.txt), which
+finished in one attempt in this build, and a new such pin still costs an
+attempt; the ECO
 top's frozen check starts from the base top's DEF, since sign-off takes no
 start equal to the final database, and that comparison reports 2 nets
 rerouted (not a kept item; the cause is not found); the top's LVS does not
@@ -130,7 +146,10 @@ patched RTL and `make eco-sim-quads` the two-quad bench on it; `make model` runs
 top's flow, `make -j`), then the project's own checks (`make checks`,
 `make eco-checks`) and the hand-off views of both revisions (`make
 handoff`, under build/handoff/ and build/handoff/eco/). It takes about four
-and a half hours on 15 cores.
+and a half hours on 15 cores. `make release` then runs `signoff run
+--release` on all five configurations in that build (goals, the figures
+within 2% of the record that `make signoff` wrote, nothing open), each into
+build/signoff/<run>.release; about an hour.
 
 ## Layout of the repository
 
