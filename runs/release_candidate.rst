@@ -45,7 +45,8 @@ What ran
    ``build/`` lists every step with no missing rule.
 
 3. In the same build, with the clone moved to bf2298e (a fast-forward;
-   the flow, RTL, constraints, patches and configurations are unchanged):
+   the RTL, constraints, flow scripts, ECO stage, eco/rtl.patch,
+   eco/bench.patch and configurations are unchanged):
    the make rule of the base top's sign-off was stopped, but its run went
    on to its verdict; ``make -k -j3 build/signoff/hre_slice_eco.verdict
    build/signoff/hre_top_eco.verdict`` (14:20 to 15:10) used the ECO slice
@@ -78,8 +79,25 @@ What ran
    hre_redirect   SIGNOFF PASS  28
    hre_top        SIGNOFF PASS  30
    hre_slice_eco  SIGNOFF PASS  30
-   hre_top_eco    running       -
+   hre_top_eco    SIGNOFF PASS  31
    =============  ============  =====================================
+
+The target ``make release``, run in the build after the last of them,
+found the five verdicts up to date and printed them (exit 0).
+
+The top's margin
+----------------
+
+The top's worst setup path at SS (+5.7 ps, both revisions) starts at the
+input ``mesh_out3_ready`` (budget 590 ps after the mean register clock) and
+ends at the clock-gate enables of ``u_egress3``'s FIFO entries. The port
+stands at (324.2, 0.0) um, and its only sink, ``u_egress3/_44_``
+(BUFx12f), at (211.6, 7.6) um: the driver that the constraints put at the
+port drives 113 um of wire (25.4 fF; 66 ps, 126 ps slew). ``mesh_out0_ready``
+has the same shape (port at x = 104.9 um, first cell at 173.1 um). A buffer
+at each such port, or the ports placed beside their egress logic, would
+give most of those 66 ps back; neither is built, since either changes the
+top's layout after this build.
 
 What is still open
 ------------------

@@ -24,26 +24,26 @@ runs/hre_redirect_routed.png.
 ## Status
 
 **Every level of both revisions gives SIGNOFF PASS, and `signoff run
---release` passes on all five configurations**, in one build that started
-as `make signoff` on a clean clone of commit e20d3f2 with `build/` empty
-(runs/release_candidate.rst, with the log excerpts in runs/make_signoff/).
-**Release 1.0 is not made yet**, because that build was not one
-uninterrupted `make signoff`: the run built every level of the base and the
-ECO slice and signed off the base (slice, redirect, top: SIGNOFF PASS), but
-two faults in the make rules stopped the ECO revision (the ECO slice's
-finishing stage ran twice at once under `make -j`, and the ECO top's start
-had no rule for the base top's DEF). Commit bf2298e fixes both, and a
+--release` passes on all five configurations (`make release`)**, in one
+build that started as `make signoff` on a clean clone of commit e20d3f2 with
+`build/` empty (runs/release_candidate.rst, with the log excerpts in
+runs/make_signoff/). **Release 1.0 is not made yet**, because that build was
+not one uninterrupted `make signoff`: the run built every level of the base
+and the ECO slice and signed off the base (slice, redirect, top: SIGNOFF
+PASS), but two faults in the make rules stopped the ECO revision (the ECO
+slice's finishing stage ran twice at once under `make -j`, and the ECO top's
+start had no rule for the base top's DEF). Commit bf2298e fixes both, and a
 third that a dry run on an empty `build/` showed; the same build then went
 on at bf2298e (`make` of the two ECO verdicts, then `make signoff`, which
-found the five verdicts up to date and ran the project's own checks and
-both revisions' hand-off views). Nothing that the flow or the sign-off
-reads differs between e20d3f2 and the commits after it: RTL, constraints,
-flow scripts, patches and configurations are the same, and the later
-commits change make rules, the two-quad bench's ECO patch, records and
-documents. One uninterrupted `make signoff` from a clean checkout at
-bf2298e or later, then `make release`, makes release 1.0; that is the open
-item. The redirect does not change in the ECO revision, and its base
-sign-off stands for both.
+found the five verdicts up to date and ran the project's own checks and both
+revisions' hand-off views, exit 0). The RTL, constraints, flow scripts, ECO
+stage, eco/rtl.patch, eco/bench.patch and sign-off configurations are the
+same in e20d3f2 and every later commit; the later commits change make rules (the release target,
+the ECO two-quad bench target and the three fixes), the two-quad bench's ECO
+patch, records and documents. One uninterrupted `make signoff` from a clean
+checkout at bf2298e or later, then `make release`, makes release 1.0; that
+is the open item. The redirect does not change in the ECO revision, and its
+base sign-off stands for both.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
@@ -70,7 +70,7 @@ part continued at bf2298e) unless the row names another run.
 | Slice sign-off | PASS | **SIGNOFF PASS**, 28 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` |
 | Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` |
 | Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +5.7 ps, hold +8.2 ps, 73.09 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +5.7 ps, hold +8.2 ps, 73.12 mW, VDD drop 1.85% | `make signoff` |
-| Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30: **SIGNOFF PASS**; top: running at this commit | `make release` (its commands, in that build) |
+| Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30, top 31 checks: **SIGNOFF PASS** | `make release` (its commands, in that build) |
 | Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` |
 | ECO cells added or moved | at most 400 | | slice 92 added, none moved; top none | goals in the ECO sign-offs |
 | Flat timing over the three levels | met at SS and FF | setup +11.5 ps (SS), hold +5.5 ps (FF) | setup +7.7 ps (SS), hold +5.5 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
@@ -92,7 +92,13 @@ Each is a goal on `die_area_um2` in its level's sign-off configuration
 
 Open items that are known: release 1.0 waits for one uninterrupted `make
 signoff` from a clean checkout at bf2298e or later (see Status); the top's
-setup margin is thin and varies between builds of the same flow (+5.7 ps
+setup margin is thin: its worst path in this build (+5.7 ps at SS) runs from
+the input `mesh_out3_ready`, whose port stands at x = 324 um on the south
+edge while its first cell in `u_egress3` stands at x = 212 um, so the port's
+driver takes 113 um of wire (66 ps, 126 ps slew) before the egress FIFO's
+clock-gate enables; a buffer at the port, or the port beside its egress,
+would give most of that back (not built yet, since it changes the top's
+layout). The margin also varies between builds of the same flow (+5.7 ps
 at sign-off in this build, +6.5 ps in the clean run of cbc6273, +13.4 ps
 in the stage-by-stage build, whose placement was made on an earlier
 redirect build's views; the tree took 1,999 hold buffers here, 2,533 in
