@@ -98,30 +98,29 @@ edge while its first cell in `u_egress3` stands at x = 212 um, so the port's
 driver takes 113 um of wire (66 ps, 126 ps slew) before the egress FIFO's
 clock-gate enables; a buffer at the port, or the port beside its egress,
 would give most of that back (not built yet, since it changes the top's
-layout). The margin also varies between builds of the same flow (+5.7 ps
-at sign-off in this build, +6.5 ps in the clean run of cbc6273, +13.4 ps
-in the stage-by-stage build, whose placement was made on an earlier
-redirect build's views; the tree took 1,999 hold buffers here, 2,533 in
-the run of cbc6273 and 1,542 stage by stage), and the partitions and the
-ECO slice reproduce to the last digit while the top does not; flat hold at
-FF is +5.5 ps, at the edge of the 4 to 6 ps that flat timing reads worse
-inside a block; the
-redirect's hold repair keeps 10 ps of margin where the slice keeps 16 ps,
-since 16 ps reached its buffer cap; the top's hold buffers on the mesh input
-ports come from the ports' zero minimum input delay under full derate
-(runs/top_findings.rst); the ECO stage's detailed routing stopped on pins
-without an access point (DRT-1231) on nets that it did not touch; it now
-routes those nets anew from its first attempt (eco/access_pins.txt), which
-finished in one attempt in this build, and a new such pin still costs an
-attempt; the ECO
-top's frozen check starts from the base top's DEF, since sign-off takes no
-start equal to the final database, and that comparison reports 2 nets
-rerouted (not a kept item; the cause is not found); the top's LVS does not
-look inside the slices, so only the merged GDS's instance count shows that
-the ECO top holds the ECO slices; the two-quad bench meets walks with
-skipping requests only a few dozen times a run (runs/two_quad.rst); and the
-reference model checks timing exactly only where the
-specification fixes it. signoff/pending lists what sign-off leaves open.
+layout). The margin also varies between builds of the same flow (+5.7 ps at
+sign-off in this build, +6.5 ps in the clean run of cbc6273, +13.4 ps in the
+stage-by-stage build, whose placement was made on an earlier redirect
+build's views; the tree took 1,999 hold buffers here, 2,533 in the run of
+cbc6273 and 1,542 stage by stage), and the partitions and the ECO slice
+reproduce to the last digit while the top does not; flat hold at FF is +5.5
+ps, at the edge of the 4 to 6 ps that flat timing reads worse inside a
+block; the redirect's hold repair keeps 10 ps of margin where the slice
+keeps 16 ps, since 16 ps reached its buffer cap; the top's hold buffers on
+the mesh input ports come from the ports' zero minimum input delay under
+full derate (runs/top_findings.rst); the ECO stage's detailed routing
+stopped on pins without an access point (DRT-1231) on nets that it did not
+touch; it now routes those nets anew from its first attempt
+(eco/access_pins.txt), which finished in one attempt in this build, and a
+new such pin still costs an attempt; the ECO top's frozen check starts from
+the base top's DEF, since sign-off takes no start equal to the final
+database, and that comparison reports 2 nets rerouted (not a kept item; the
+cause is not found); the top's LVS does not look inside the slices, so only
+the merged GDS's instance count shows that the ECO top holds the ECO slices;
+the two-quad bench meets walks with skipping requests only a few dozen times
+a run (runs/two_quad.rst); and the reference model checks timing exactly
+only where the specification fixes it. signoff/pending lists what sign-off
+leaves open.
 
 ## Tools
 
