@@ -114,8 +114,13 @@ touch; it now routes those nets anew from its first attempt
 (eco/access_pins.txt), which finished in one attempt in this build, and a
 new such pin still costs an attempt; the ECO top's frozen check starts from
 the base top's DEF, since sign-off takes no start equal to the final
-database, and that comparison reports 2 nets rerouted (not a kept item; the
-cause is not found); the top's LVS does not look inside the slices, so only
+database, and its figure `nets_rerouted` reads 2: they are the power nets
+VDD and VSS, whose generated vias the DEF names with the prefix `hre_top_`
+(flow/scripts/def_via_prefix.py, in the finishing stage, so that the
+merged GDS keeps the top's and the partitions' vias apart) while the
+database keeps the router's names; with that prefix taken out of the DEF,
+the wiring of every net of the two is the same (read on the build of
+runs/release_candidate.rst); the top's LVS does not look inside the slices, so only
 the merged GDS's instance count shows that the ECO top holds the ECO slices;
 the two-quad bench meets walks with skipping requests only a few dozen times
 a run (runs/two_quad.rst); and the reference model checks timing exactly
