@@ -159,6 +159,8 @@ Open items
 * The quad's setup margin at SS is thin: +5.7 ps at sign-off in the last
   build from a clean checkout (+6.5 ps in the one before). Flat hold at FF
   over the three levels is +5.5 ps in both revisions.
-* The two-quad bench runs on both revisions; on the ECO revision, with the
-  bit set, only with dones slowed to 40 to 400 cycles, so that same-home
-  requests meet walks of their sets (a few dozen a run).
+* The two-quad bench runs on both revisions. On the ECO revision with the
+  bit set, the dones are slowed to 40 to 400 cycles and a quarter of the
+  requests are aimed at same-home lines of the sets around each walker, so
+  that about 107,000 same-home requests a run leave during walks of their
+  sets. The order between the two ports of a slice is not checked there.

@@ -359,9 +359,10 @@ R11 are layout findings. S3 (mesh deadlock between quads) cannot be shown by
 one quad whose mesh egress always drains. The two-quad bench
 (``tb/hre_quads_tb.sv``, ``make sim-quads``) shows it, as runs/two_quad.rst
 describes. ``make eco-sim-quads`` runs it on the ECO revision, with the skip
-bit clear and set; with it set, skipping requests are accepted at their
-slice on their own lane during a walk of their set, and at least one must do
-so.
+bit clear and set. With it set, a quarter of the requests are aimed at
+same-home lines of the sets around each walker, skipping requests are
+accepted at their slice on their own lane during a walk of their set, and
+at least 200 must leave so in a run.
 
 The workload prints the figures below. ``requests_per_cycle`` counts output
 handshakes per cycle over the measured window, and ``latency_max_cycles`` is

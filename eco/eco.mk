@@ -321,11 +321,12 @@ eco-handoff: $(ECO_BUILD)/abstract/hre_slice.lef $(ECO_TOP)/abstract/hre_top.lef
 
 # Two-quad bench on the ECO revision: the frozen two-quad bench with
 # eco/quads.patch (the skip bit written by +skip, deliveries of skipping
-# requests accepted on their own lane at any time, walks held open longer so
-# that skipping requests meet walks of their sets, and a count of those that
-# must not be zero). With the bit clear it is the base run on the patched
-# RTL; with it set, three seeds. The same bench with the bit set must fail
-# on the base RTL, which has no skip.
+# requests accepted on their own lane at any time, walks held open longer and
+# a quarter of the requests aimed at same-home lines of the sets around each
+# walker, so that skipping requests meet walks of their sets, and a count of
+# those that must reach 200). With the bit clear it is the base run on the
+# patched RTL; with it set, three seeds. The same bench with the bit set must
+# fail on the base RTL, which has no skip.
 ECO_QUADS = $(ECO_BUILD)/quads
 ECO_QUADS_MODELS = $(SIM_MODELS)
 

@@ -137,21 +137,27 @@ ECO revision
 ------------
 
 ``make eco-sim-quads`` runs the same bench on the ECO revision's patched RTL,
-with eco/quads.patch applied to a copy of the bench: ``+skip=1`` writes
-``SKIP_SAME_HOME`` with the enable in every slice of both quads; a
-first arrival whose homes under both matrices are the delivering slice is
-then accepted on its own lane at any time (section Late change: same-home
-skip of the specification), rather than only before the rehome command of
-its set or after its walk; with the bit set the dones come 40 to 400 cycles
-after the rehome command instead of 1 to 40, so that walks stay open long
-enough for same-home requests to meet them; and the run fails if no
-same-home request left between its set's rehome command and its walk's end
-(figure ``two_quad_skipped_in_walk``). The per-line order check and every
-other check stand as in the base bench.
+with eco/quads.patch applied to a copy of the bench. ``+skip=1`` writes
+``SKIP_SAME_HOME`` with the enable in every slice of both quads. A first
+arrival whose homes under both matrices are the delivering slice is then
+accepted on its own lane at any time (section Late change: same-home skip
+of the specification), rather than only before the rehome command of its
+set or after its walk. With the bit set the dones come 40 to 400 cycles
+after the rehome command instead of 1 to 40, so that walks stay open, and a
+quarter of the requests (``+aim=25``) go to a same-home line of a set that
+the walker of their slice holds, from its rehome command to its done, or
+takes within the next four sets. We keep two such lines per set and slice,
+so requests to one line meet inside the slice. The run fails if fewer than
+200 same-home requests leave between their set's rehome command and their
+walk's end (figure ``two_quad_skipped_in_walk``). Without the aiming the
+figure was 46 to 66 on seeds 1 to 3 (first table below), so the floor is
+three times the best of those runs. With the bit clear the bench draws
+exactly the random numbers of the base bench, and every check stands as
+before.
 
-``make ci-quads`` with a temporary ``QUADS_BUILD`` and ``ECO_BUILD``, on the
-RTL of commit e20d3f2 patched by eco/rtl.patch, with the bench patch of the
-commit that adds the target:
+Before the aiming: ``make ci-quads`` with a temporary ``QUADS_BUILD`` and
+``ECO_BUILD``, on the RTL of commit e20d3f2 patched by eco/rtl.patch, with
+the bench patch of commit 2a3f1c3:
 
 =====================  ======================  ==========================
 Run                    requests per cycle      skipped in walk, verdict
@@ -163,14 +169,41 @@ bit set, seed 3        4.796 (8,732-129,853)   57, BENCH PASS
 base RTL, bit set      5.106 (8,757-129,980)   0, BENCH FAIL (28 errors)
 =====================  ======================  ==========================
 
-With the bit clear the run is identical to the base run (same rate and
-window). The rate with the bit set is lower because the dones are slower,
-not because of the skip. The last row is the check's bad input: the base
-RTL ignores the bit, so its same-home requests wait for their walks, some
-leave at the new home on the redirected lane, and none leaves during a
-walk; the target requires that run to fail. ``make ci`` runs
-``sim-quads``, ``sim-quads-one-class`` and ``eco-sim-quads`` (about 3
-minutes).
+With the aiming: ``make eco-sim-quads`` with ``ECO_BUILD`` in a scratch
+folder and ``ECO_JOBS=2``, on the same RTL (unchanged since e20d3f2),
+with the bench patch of the commit that adds the aiming:
+
+=====================  ======================  ===================  ==========================
+Run                    requests per cycle      skipped in walk      verdict
+=====================  ======================  ===================  ==========================
+bit clear, seed 1      6.120 (8,757-37,523)    -                    BENCH PASS
+bit set, seed 1        5.540 (8,757-132,761)   107,183              BENCH PASS
+bit set, seed 2        5.790 (8,706-133,092)   112,731              BENCH PASS
+bit set, seed 3        5.491 (8,732-133,968)   107,055              BENCH PASS
+base RTL, bit set      5.409 (8,757-164,495)   0                    BENCH FAIL (69,183 errors)
+=====================  ======================  ===================  ==========================
+
+The log with the bit clear is the same as the base run's. With the bit set
+the rate is below the bit-clear run's because the dones are slower, and
+above the unaimed run's because same-home requests stay in their slice:
+seed 1 sends 257,336 requests through the mesh against 309,029 without the
+aiming. The last row is the check's bad input. The base RTL ignores the
+bit, so its same-home requests park and leave after their walks, never
+during one, and the target requires that run to fail. Its floor message is
+hidden behind the first 40 lane errors, so the floor itself was seen to
+fail with ``+seed=1 +skip=1 +aim=0``, which repeats the unaimed seed 1 run
+exactly and fails on the floor alone::
+
+    FIGURE two_quad_skipped_in_walk 66 (same-home requests delivered between their set's rehome command and its walk's end)
+    same-home requests aimed at walks: 0 of 624967 sent (+aim=0)
+    BENCH ERROR cycle 129583: SKIP_SAME_HOME set, but only 66 same-home requests left during a walk of their set, fewer than 200
+
+With the aiming on, ``+fault=order``, ``duplicate``, ``route`` and
+``matrix`` (``+mutual=0``, seed 1) still fail. About 37% of the aimed
+requests are not counted in the figure, most of them because they go to a
+set ahead of the walker and leave before its rehome command. ``make ci``
+runs ``sim-quads``, ``sim-quads-one-class`` and ``eco-sim-quads`` (about 3
+minutes; the aiming adds about 10 seconds).
 
 Not covered
 -----------

@@ -61,7 +61,7 @@ part continued at bf2298e) unless the row names another run.
 | Throughput, outside a transition | 8.0 requests per cycle | 8.000 | 8.000 (bit clear) | bench `test=workload` in the top's sign-off |
 | Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from `mesh_in`, 4 from `mesh_redirect`) | 7 | as above |
 | Redirected class alone | no limit | 4.000 requests per cycle (one per port), latency 4 | 4.000, latency 4 | as above |
-| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (4.796 to 5.152, slower dones), 46 to 66 skipping requests leave during walks | `make sim-quads`, `make sim-quads-one-class`, `make eco-sim-quads` (commit 2a3f1c3), runs/two_quad.rst |
+| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (5.491 to 5.790, slower dones, a quarter of the requests aimed at walks), 107,055 to 112,731 skipping requests leave during walks (at least 200 required) | `make sim-quads`, `make sim-quads-one-class` (commit 2a3f1c3), `make eco-sim-quads` (its bench of the commit that aims requests at walks), runs/two_quad.rst |
 | Throughput during a transition | no limit | 5.838 requests per cycle | 5.838 (bit clear) | bench `test=workload` |
 | ECO bench runs | pass | | 21 runs pass, the skip runs among them | `make eco-sim`; 12 of them in the ECO sign-off |
 | Line and branch coverage | 90% | 766 of 766 lines, 340 of 340 branches | 100%, 100% | coverage in the top's sign-off |
@@ -122,8 +122,8 @@ database keeps the router's names; with that prefix taken out of the DEF,
 the wiring of every net of the two is the same (read on the build of
 runs/release_candidate.rst); the top's LVS does not look inside the slices, so only
 the merged GDS's instance count shows that the ECO top holds the ECO slices;
-the two-quad bench meets walks with skipping requests only a few dozen times
-a run (runs/two_quad.rst); and the reference model checks timing exactly
+the two-quad bench does not check the order between the two ports of a
+slice (runs/two_quad.rst); and the reference model checks timing exactly
 only where the specification fixes it. signoff/pending lists what sign-off
 leaves open.
 
