@@ -148,17 +148,18 @@ move to the new hash before their earlier requests have been answered.
 Open items
 ----------
 
-* Release 1.0 is not made. Both revisions sign off at every level, and
-  ``signoff run --release`` passes on every configuration, in one build
-  from a clean checkout; but that build's ECO part ran after a fix of the
-  make rules, in the same build, so one uninterrupted ``make signoff`` from
-  a clean checkout is still to run. The views of both revisions come from
-  that build.
+* Release 1.0 is not made. One uninterrupted ``make signoff`` from a clean
+  checkout of 325fb3f signed off every level of both revisions, and
+  ``signoff run --release`` passes on every configuration in that build,
+  but the flat timing over the three levels misses hold at FF by 1.1 ps on
+  one path from the redirect's egress port 2 into the top's egress FIFO of
+  that port, in both revisions. The views of both revisions come from that
+  build, and they carry that miss.
 * The ECO revision waits for the coherence team's ordering review of the
   skip (see Revisions).
-* The quad's setup margin at SS is thin: +5.7 ps at sign-off in the last
-  build from a clean checkout (+6.5 ps in the one before). Flat hold at FF
-  over the three levels is +5.5 ps in both revisions.
+* The quad's setup margin at SS is thin and varies between builds: +24.5 ps
+  at sign-off in the last build from a clean checkout, +5.7 ps and +6.5 ps
+  in the two before, all on the ``mesh_out<k>_ready`` inputs.
 * The two-quad bench runs on both revisions. On the ECO revision with the
   bit set, the dones are slowed to 40 to 400 cycles and a quarter of the
   requests are aimed at same-home lines of the sets around each walker, so

@@ -14,36 +14,33 @@ on the routed slice.
 
 ![hre_top routed](runs/hre_top_routed.png)
 
-The routed top of the build of runs/release_candidate.rst (clean checkout of
-e20d3f2): the four slices along the north edge, the redirect centred on the
-south, the channel above the redirect, the south strip under it with the P,
-PR and E registers, and the M7 straps over everything. The routed
-partitions of the same build are in runs/hre_slice_routed.png and
-runs/hre_redirect_routed.png.
+The routed top of the build of runs/clean_build_325fb3f.rst (clean checkout
+of 325fb3f): the four slices along the north edge, the redirect centred on
+the south, the channel above the redirect, the south strip under it with
+the P, PR and E registers, and the M7 straps over everything. The routed
+partitions of the same build are in runs/hre_slice_routed.png,
+runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
-**Every level of both revisions gives SIGNOFF PASS, and `signoff run
---release` passes on all five configurations (`make release`)**, in one
-build that started as `make signoff` on a clean clone of commit e20d3f2 with
-`build/` empty (runs/release_candidate.rst, with the log excerpts in
-runs/make_signoff/). **Release 1.0 is not made yet**, because that build was
-not one uninterrupted `make signoff`: the run built every level of the base
-and the ECO slice and signed off the base (slice, redirect, top: SIGNOFF
-PASS), but two faults in the make rules stopped the ECO revision (the ECO
-slice's finishing stage ran twice at once under `make -j`, and the ECO top's
-start had no rule for the base top's DEF). Commit bf2298e fixes both, and a
-third that a dry run on an empty `build/` showed; the same build then went
-on at bf2298e (`make` of the two ECO verdicts, then `make signoff`, which
-found the five verdicts up to date and ran the project's own checks and both
-revisions' hand-off views, exit 0). The RTL, constraints, flow scripts, ECO
-stage, eco/rtl.patch, eco/bench.patch and sign-off configurations are the
-same in e20d3f2 and every later commit; the later commits change make rules (the release target,
-the ECO two-quad bench target and the three fixes), the two-quad bench's ECO
-patch, records and documents. One uninterrupted `make signoff` from a clean
-checkout at bf2298e or later, then `make release`, makes release 1.0; that
-is the open item. The redirect does not change in the ECO revision, and its
-base sign-off stands for both.
+**Release 1.0 is not made: the design is not signed off as a whole.** One
+uninterrupted `make signoff` on a clean clone of commit 325fb3f with
+`build/` empty (runs/clean_build_325fb3f.rst, log excerpts in
+runs/make_signoff_325fb3f/) built every level of both revisions, and
+**every level of both revisions gives SIGNOFF PASS**; `signoff run
+--release` passes on all five configurations in that build (`make
+release`). The project's own flat timing check over the three levels fails
+at FF in both revisions, so the run exited with status 2:
+
+| Miss | Figure | Cause |
+|---|---|---|
+| Flat hold at FF | -1.1 ps on one endpoint, `u_redirect/g_egress[2].u_port/out_payload[53]` to `u_egress2/u_fifo/g_entry[3].data[53]` (the top alone reads it at +8.4 ps) | the redirect's timing view at FF gives the port's output about 10 ps later than the flat netlist does, and the top's hold repair stopped short of its 25 ps margin on 3,536 endpoints, so nothing covered that optimism |
+
+The fix goes into the top's hold repair, then one more `make signoff` from
+a clean checkout; signoff/pending lists the miss. The redirect does not
+change in the ECO revision, and its base sign-off stands for both. Commits
+after 325fb3f change records, documents and the ECO revision's two-quad
+bench (eco/quads.patch), which is not part of any sign-off.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
@@ -53,8 +50,8 @@ model`), coverage and mutants at the top. From now on an RTL change needs a
 reason from a report, a review or a failing test. The ECO revision's RTL is
 the patch eco/rtl.patch on that RTL.
 
-Figures below are from that build (the clean checkout of e20d3f2, its ECO
-part continued at bf2298e) unless the row names another run.
+Figures below are from that build (the clean checkout of 325fb3f, runs
+`*-make-signoff-3` in runs/runs.csv) unless the row names another run.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -69,12 +66,12 @@ part continued at bf2298e) unless the row names another run.
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | | `make model`, doc/models.rst |
 | Slice sign-off | PASS | **SIGNOFF PASS**, 28 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` |
 | Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` |
-| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +5.7 ps, hold +8.2 ps, 73.09 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +5.7 ps, hold +8.2 ps, 73.12 mW, VDD drop 1.85% | `make signoff` |
-| Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30, top 31 checks: **SIGNOFF PASS** | `make release` (its commands, in that build) |
+| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +24.5 ps, hold +7.0 ps, 73.09 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +24.5 ps, hold +7.0 ps, 73.12 mW, VDD drop 1.85% | `make signoff` |
+| Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30, top 31 checks: **SIGNOFF PASS** | `make release` in that build |
 | Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` |
 | ECO cells added or moved | at most 400 | | slice 92 added, none moved; top none | goals in the ECO sign-offs |
-| Flat timing over the three levels | met at SS and FF | setup +11.5 ps (SS), hold +5.5 ps (FF) | setup +7.7 ps (SS), hold +5.5 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
-| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 561.6 ps at SS, skew 60.8 ps at most | 561.6 ps at SS, skew 60.1 ps at most | as above |
+| Flat timing over the three levels | met at SS and FF | setup +24.5 ps (SS); **hold -1.1 ps (FF), missed** | setup +25.1 ps (SS); **hold -1.1 ps (FF), missed** | `make checks`, `make eco-checks` in `make signoff` |
+| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 569.2 ps at SS, skew 69.7 ps at most | 569.2 ps at SS, skew 69.7 ps at most | as above |
 | Scan shift, four-state reset | every chain flushes; control outputs known | 31 chains; 78 control outputs | slice 4 and top 23 chains; 52 control outputs | as above |
 | SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.5% | 0%; slice 59.3% (grant region 65.0%), top 66.5% | as above |
 | Cells, all levels (plan about 108,000) | | 104,370 | 104,954 | `all_levels_cells` of the top's sign-off |
@@ -90,42 +87,47 @@ Outlines at RTL freeze, derived from the starting utilizations:
 Each is a goal on `die_area_um2` in its level's sign-off configuration
 (added after the `make signoff` run of cbc6273); the release runs pass them.
 
-Open items that are known: release 1.0 waits for one uninterrupted `make
-signoff` from a clean checkout at bf2298e or later (see Status); the top's
-setup margin is thin: its worst path in this build (+5.7 ps at SS) runs from
-the input `mesh_out3_ready`, whose port stands at x = 324 um on the south
-edge while its first cell in `u_egress3` stands at x = 212 um, so the port's
-driver takes 113 um of wire (66 ps, 126 ps slew) before the egress FIFO's
-clock-gate enables; a buffer at the port, or the port beside its egress,
-would give most of that back (not built yet, since it changes the top's
-layout). The margin also varies between builds of the same flow (+5.7 ps at
-sign-off in this build, +6.5 ps in the clean run of cbc6273, +13.4 ps in the
-stage-by-stage build, whose placement was made on an earlier redirect
-build's views; the tree took 1,999 hold buffers here, 2,533 in the run of
-cbc6273 and 1,542 stage by stage), and the partitions and the ECO slice
-reproduce to the last digit while the top does not; flat hold at FF is +5.5
-ps, at the edge of the 4 to 6 ps that flat timing reads worse inside a
-block; the redirect's hold repair keeps 10 ps of margin where the slice
-keeps 16 ps, since 16 ps reached its buffer cap; the top's hold buffers on
-the mesh input ports come from the ports' zero minimum input delay under
-full derate (runs/top_findings.rst); the ECO stage's detailed routing
-stopped on pins without an access point (DRT-1231) on nets that it did not
-touch; it now routes those nets anew from its first attempt
-(eco/access_pins.txt), which finished in one attempt in this build, and a
-new such pin still costs an attempt; the ECO top's frozen check starts from
-the base top's DEF, since sign-off takes no start equal to the final
-database, and its figure `nets_rerouted` reads 2: they are the power nets
-VDD and VSS, whose generated vias the DEF names with the prefix `hre_top_`
-(flow/scripts/def_via_prefix.py, in the finishing stage, so that the
-merged GDS keeps the top's and the partitions' vias apart) while the
-database keeps the router's names; with that prefix taken out of the DEF,
-the wiring of every net of the two is the same (read on the build of
-runs/release_candidate.rst); the top's LVS does not look inside the slices, so only
-the merged GDS's instance count shows that the ECO top holds the ECO slices;
-the two-quad bench does not check the order between the two ports of a
-slice (runs/two_quad.rst); and the reference model checks timing exactly
-only where the specification fixes it. signoff/pending lists what sign-off
-leaves open.
+Open items that are known:
+
+- Flat hold at FF misses by 1.1 ps on one endpoint in both revisions (see
+  Status and runs/clean_build_325fb3f.rst), so release 1.0 is not made.
+- The top's setup margin is thin. Its worst path (+24.5 ps at SS in the
+  build of 325fb3f, +5.7 ps in that of runs/release_candidate.rst) runs
+  from the input `mesh_out3_ready`, whose port stands at x = 324 um on the
+  south edge while its first cell in `u_egress3` stands at x = 212 um, so
+  the port's driver takes 113 um of wire before the egress FIFO's
+  clock-gate enables. A buffer at the port, or the port beside its egress,
+  would give most of that back (not built yet, since it changes the top's
+  layout).
+- The top does not repeat between builds of the same flow, while the
+  partitions and the ECO slice repeat to the last digit. The cause is found
+  (runs/clean_build_325fb3f.rst): the top's ordered placement of the P, PR
+  and configuration bus registers sorts database handles, whose text holds
+  memory addresses. Sorting by name would fix it and is not built yet.
+- The redirect's hold repair keeps 10 ps of margin where the slice keeps
+  16 ps, since 16 ps reached its buffer cap. The top's hold buffers on the
+  mesh input ports come from the ports' zero minimum input delay under full
+  derate (runs/top_findings.rst).
+- The ECO stage's detailed routing stopped on pins without an access point
+  (DRT-1231) on nets that it did not touch. It now routes those nets anew
+  from its first attempt (eco/access_pins.txt), which finished in one
+  attempt in both clean builds, and a new such pin still costs an attempt.
+- The ECO top's frozen check starts from the base top's DEF, since
+  sign-off takes no start equal to the final database, and its figure
+  `nets_rerouted` reads 2. They are the power nets VDD and VSS, whose
+  generated vias the DEF names with the prefix `hre_top_`
+  (flow/scripts/def_via_prefix.py, in the finishing stage, so that the
+  merged GDS keeps the top's and the partitions' vias apart) while the
+  database keeps the router's names. With that prefix taken out of the
+  DEF, the wiring of every net of the two is the same (read on the build
+  of runs/release_candidate.rst).
+- The top's LVS does not look inside the slices, so only the merged GDS's
+  instance count shows that the ECO top holds the ECO slices.
+- The two-quad bench does not check the order between the two ports of a
+  slice (runs/two_quad.rst), and the reference model checks timing exactly
+  only where the specification fixes it.
+
+signoff/pending lists what sign-off and the project's checks leave open.
 
 ## Tools
 
@@ -155,8 +157,8 @@ patched RTL and `make eco-sim-quads` the two-quad bench on it; `make model` runs
 `signoff run --record` on each (the partitions and the ECO stage beside the
 top's flow, `make -j`), then the project's own checks (`make checks`,
 `make eco-checks`) and the hand-off views of both revisions (`make
-handoff`, under build/handoff/ and build/handoff/eco/). It takes about four
-and a half hours on 15 cores. `make release` then runs `signoff run
+handoff`, under build/handoff/ and build/handoff/eco/). It takes about three
+and a half hours on 15 cores (3 hours 32 minutes for 325fb3f). `make release` then runs `signoff run
 --release` on all five configurations in that build (goals, the figures
 within 2% of the record that `make signoff` wrote, nothing open), each into
 build/signoff/<run>.release; about an hour.
