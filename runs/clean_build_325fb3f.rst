@@ -83,6 +83,18 @@ margin" with 3,536 endpoints under the margin, so the view's 10 ps of
 optimism was not covered. Flat hold had read 4 to 6 ps worse than a level
 alone in the earlier builds; on this port it reads 9.5 ps worse.
 
+Trials on this build's databases (scratch runs of the top's global routing
+stage with reports added, not part of the flow) show why the repair stops.
+With the global route's parasitics it starts at +2.6 ps, reaches +6.1 ps on
+this endpoint after its first pass (73 buffers), and every later pass is
+taken back because the worst endpoint does not improve, so the other 3,535
+endpoints under 25 ps keep their margin too. With this endpoint's hold
+check removed (trial only), it stops the same way at the next one (+16.8 ps
+on the scan input of ``u_ingress_redirect2/head[39]``), again with 73
+buffers. With placement parasitics on the same database the repair reaches
+the 25 ps margin (645 buffers, this endpoint at +33.1 ps). The endpoint's
+setup slack at SS is 940 ps, so setup does not hold the repair back.
+
 This is not signed off: ``make signoff`` must exit 0, and release 1.0 waits
 for that. The fix belongs in the top's hold repair (margin on the paths
 from the partitions' outputs that covers the views' optimism, or a
@@ -104,10 +116,43 @@ to run. The partitions do not use that procedure and repeat exactly.
 Sorting by name would make the top repeat; it changes the top's layout, so
 it is not built in this release's flow.
 
+A trial of the fixes
+--------------------
+
+A scratch build of the top (not part of the flow of any commit), from this
+build's floorplan and power grid and with the partitions' views of this
+build, ran the top's stages with two changes: ``place_ordered`` sorting by
+name, and the hold margin of the repair after the tree raised from 15 to
+25 ps, where repair against placement parasitics reaches its margin. The
+flat checks ran on its final netlist and its own extraction, which gives
+this build's figures exactly when run on this build's top.
+
+======================================  ==================  ==================
+Figure                                  Build of 325fb3f    Trial
+======================================  ==================  ==================
+Global placement stage, run twice       databases differ    same database
+Hold buffers after the tree             2,035               2,820
+Hold at global routing (FF)             +3.0 ps             +18.2 ps
+Flat hold at FF                         -1.1 ps             +5.8 ps
+Flat setup at SS                        +24.5 ps            **-3.4 ps**
+======================================  ==================  ==================
+
+The trial's setup miss is on the known thin path, ``mesh_out0_ready`` to
+the clock-gate enable of ``u_egress0``'s entry 3 (in the build of
+runs/release_candidate.rst that port stood 68 um from its first cell; the
+trial's placement was not measured). So the two changes fix the hold miss and make
+the top repeat, but they go in only with the fix of the ``ready`` ports
+(a buffer at each port, or the ports beside their egress logic). None of
+the three is in the flow yet.
+
 What is still open
 ------------------
 
 * Flat hold at FF, -1.1 ps on one endpoint in both revisions (above); so
   release 1.0 is not made.
 * The top's worst setup path is again from ``mesh_out3_ready`` to the
-  clock-gate enables of ``u_egress3`` (+24.5 ps at SS).
+  clock-gate enables of ``u_egress3`` (+24.5 ps at SS), and the trial above
+  misses setup on the same kind of path.
+* Next: the three changes to the top's flow above, a build of the top, its
+  sign-off and the flat checks, then ``make signoff`` from a clean
+  checkout (about 3.5 hours) and ``make release``.

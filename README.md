@@ -36,8 +36,12 @@ at FF in both revisions, so the run exited with status 2:
 |---|---|---|
 | Flat hold at FF | -1.1 ps on one endpoint, `u_redirect/g_egress[2].u_port/out_payload[53]` to `u_egress2/u_fifo/g_entry[3].data[53]` (the top alone reads it at +8.4 ps) | the redirect's timing view at FF gives the port's output about 10 ps later than the flat netlist does, and the top's hold repair stopped short of its 25 ps margin on 3,536 endpoints, so nothing covered that optimism |
 
-The fix goes into the top's hold repair, then one more `make signoff` from
-a clean checkout; signoff/pending lists the miss. The redirect does not
+signoff/pending lists the miss. A trial build of the top with a larger hold
+margin after the tree and a repeatable ordered placement met flat hold at
+FF (+5.8 ps) but missed flat setup at SS by 3.4 ps on the thin
+`mesh_out0_ready` input (runs/clean_build_325fb3f.rst), so those changes
+go into the flow together with a fix of the `ready` inputs, then one more
+`make signoff` from a clean checkout. The redirect does not
 change in the ECO revision, and its base sign-off stands for both. Commits
 after 325fb3f change records, documents and the ECO revision's two-quad
 bench (eco/quads.patch), which is not part of any sign-off.
@@ -103,7 +107,8 @@ Open items that are known:
   partitions and the ECO slice repeat to the last digit. The cause is found
   (runs/clean_build_325fb3f.rst): the top's ordered placement of the P, PR
   and configuration bus registers sorts database handles, whose text holds
-  memory addresses. Sorting by name would fix it and is not built yet.
+  memory addresses. Sorting by name makes the top's global placement stage
+  give the same database twice (trial); it is not in the flow yet.
 - The redirect's hold repair keeps 10 ps of margin where the slice keeps
   16 ps, since 16 ps reached its buffer cap. The top's hold buffers on the
   mesh input ports come from the ports' zero minimum input delay under full
