@@ -403,7 +403,26 @@ set leaf_delay_at_loads 1
 # margin)
 set ::hold_buffer_percent 60
 
-# Hold margin of 15 ps: with 10, flat timing at FF read -1.9 ps from the
-# redirect's egress outputs into the top's egress registers, which the
-# partition's timing view read with the margin intact
-set ::hold_margin 15
+# Hold margin of 25 ps, as at global routing. With 10, flat timing at FF
+# read -1.9 ps from the redirect's egress outputs into the top's egress
+# registers, which the partition's timing view read with the margin intact.
+# With 15, repair at global routing had to find the rest on routed
+# parasitics and stopped after its first pass (it takes back each later
+# pass whose worst endpoint does not improve), so that flat hold at FF read
+# -1.1 ps on the redirect's egress payload into u_egress2. A trial with 25
+# here (without the setup margin below) read +5.8 ps there. Hold repair
+# ends about 6 ps short of its margin once detailed placement has legalized
+# its buffers (25.0 ps, then 18.8 ps); 35 ps took 4,421 buffers against
+# 2,712 and left setup at -86 ps at global routing.
+set ::hold_margin 25
+
+# Hold repair leaves 30 ps of setup slack on the paths it buffers. With
+# none, it put a hold buffer (51 ps at SS) at the mesh_out0_ready input,
+# ahead of the egress FIFO's read logic and its clock-gate enables, which
+# left 8.7 ps of setup there on placement parasitics and -3.4 ps routed
+# (flat timing at SS). These ready inputs are the top's critical paths: the
+# redirect's egress pins of all four lanes lie between x = 176 and 250 um,
+# so that the egresses sit there and the ports of slices 0 and 3 are up to
+# 113 um away. A strong buffer at each ready port, kept by repair, read
+# 29 ps worse at global routing, and was left out.
+set ::hold_setup_margin 30

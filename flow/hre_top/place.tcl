@@ -23,6 +23,13 @@ set scan_chains {core_clk {20 21} ring_clk {22}}
 # nets' other pins, with the pins outside the box fixed, repeated until it
 # settles, and the cells are then packed into rows near those positions.
 
+# Database objects are sorted by name: a handle's text holds its address,
+# so an order by handle changed from run to run, and with it the placement
+# (two builds of one commit gave two tops)
+proc compare_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 # Signal nets of a cell that count in its position: no clock, supply or
 # net with more than 24 pins
 proc placement_nets {inst} {
@@ -37,7 +44,7 @@ proc placement_nets {inst} {
     }
     lappend nets $net
   }
-  return [lsort -unique $nets]
+  return [lsort -unique -command compare_names $nets]
 }
 
 proc place_ordered {modules x1 y1 x2 y2} {
@@ -67,7 +74,7 @@ proc place_ordered {modules x1 y1 x2 y2} {
       }
     }
   }
-  lappend cells {*}[lsort -unique $buffers]
+  lappend cells {*}[lsort -unique -command compare_names $buffers]
 
   # Start at the box's centre; pins outside the box stay where they are
   set cx [expr {($x1 + $x2) / 2.0}]
@@ -82,7 +89,7 @@ proc place_ordered {modules x1 y1 x2 y2} {
     set nets($inst) [placement_nets $inst]
     lappend all_nets {*}$nets($inst)
   }
-  foreach net [lsort -unique $all_nets] {
+  foreach net [lsort -unique -command compare_names $all_nets] {
     set fixed_x 0.0
     set fixed_y 0.0
     set fixed 0

@@ -29,6 +29,9 @@ set ::hold_buffer_percent 60
 # -1.1 ps (mesh_in0 header ports into u_ingress0's spare registers).
 set ::hold_margin 25
 
+# Setup slack that hold repair leaves, as the setup repair's own margin
+set ::hold_setup_margin 10
+
 # Slew margin of 30% at global routing: the routed top had 59 pins over
 # the 320 ps limit at SS (up to 436 ps, scan flops' QN driving long wires in
 # the ingress, crossing and reset synchroniser cells), where the global

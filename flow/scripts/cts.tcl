@@ -27,6 +27,9 @@ set leaf_delay_at_loads 0
 # repair leaves 16 ps; the top sets its own.
 set ::hold_margin 16
 set ::hold_buffer_percent 30
+# Setup slack that hold repair must leave on a path it buffers (repair's own
+# default of 0 unless the level sets it)
+set ::hold_setup_margin 0
 if {[file exists $flow_dir/$level/cts.tcl]} {
   source $flow_dir/$level/cts.tcl
 }
@@ -249,7 +252,7 @@ report_clock_skew
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$repair_utilization + 5}]
+repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$repair_utilization + 5}]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -10,6 +10,7 @@ set ::grt_utilization 72
 set ::grt_slew_margin 0
 set ::hold_margin 16
 set ::hold_buffer_percent 30
+set ::hold_setup_margin 0
 set ::grt_top_layer $top_layer
 set ::grt_placement_options {}
 set ::grt_max_wire_length {}
@@ -56,7 +57,7 @@ if {$step eq "global"} {
   }
   repair_design -slew_margin $::grt_slew_margin {*}$wire_options
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
+  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
   detailed_placement {*}$::grt_placement_options
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
