@@ -27,7 +27,18 @@ $(FLOW_BUILD)/%/routed.odb: $(FLOW_BUILD)/%/grt.odb $(BACKEND_STAGE) flow/script
 $(FLOW_BUILD)/%/final.odb $(FLOW_BUILD)/%/final.gds $(FLOW_BUILD)/%/final.def $(FLOW_BUILD)/%/final.v: $(FLOW_BUILD)/%/routed.odb flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
 	$(call flow_stage,$*,finish)
 
-.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb
+# The top's hold ECO on its routed database, from flat timing over every
+# level (the partitions' netlists and extracted parasitics), then its
+# finishing stage from the result
+FLOW_FINISH = flow/scripts/open.tcl flow/scripts/open_corners.tcl flow/scripts/finish.tcl flow/scripts/def_via_prefix.py
+$(FLOW_BUILD)/hre_top/held.odb: $(FLOW_BUILD)/hre_top/routed.odb $(subst %,hre_top,$(BACKEND_STAGE)) flow/scripts/route.tcl flow/scripts/flat_hold.tcl flow/hre_top/route.tcl \
+    $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/abstract/$(level).lef)
+	export ROUTE_STEP=hold_eco; $(call flow_stage,hre_top,route,hold_eco)
+	export ROUTE_STEP=hold_eco_detail; $(call flow_stage,hre_top,route,hold_eco_detail)
+$(FLOW_BUILD)/hre_top/final.odb $(FLOW_BUILD)/hre_top/final.gds $(FLOW_BUILD)/hre_top/final.def $(FLOW_BUILD)/hre_top/final.v: $(FLOW_BUILD)/hre_top/held.odb $(FLOW_FINISH)
+	export FINISH_INPUT=held.odb; $(call flow_stage,hre_top,finish)
+
+.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/hre_top/held.odb
 
 # Sign-off of every level of both revisions, then the
 # project's own checks and the hand-off views. Each sign-off run starts as

@@ -2,7 +2,9 @@
 # The GDS is streamed from that DEF by KLayout afterwards.
 
 source $::env(FLOW_DIR)/scripts/open_corners.tcl
-open_corners routed.odb
+# The routed database, or the stage after it that a level names
+# (FINISH_INPUT: the top's hold ECO)
+open_corners [expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : "routed.odb"}]
 
 # Fill every row. Decap cells carry M1 inside the cell that can break
 # spacing to the routed wires, so only the plain fillers are used.

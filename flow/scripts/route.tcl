@@ -29,6 +29,10 @@ proc routing_layers {} {
 
 # A level may give global routing a layer above its own with no capacity
 # (::grt_top_layer); detailed routing keeps to the level's layers
+proc compare_net_names {a b} {
+  string compare [$a getName] [$b getName]
+}
+
 proc global_layers {} {
   global top_layer
   if {$::grt_top_layer ne $top_layer} {
@@ -104,3 +108,188 @@ if {$step eq "detail"} {
   }
   stage_report routed
 }
+
+# Hold ECO on the routed top, from flat timing over every level (the top
+# alone reads its partitions' timing views, whose clock-to-output arcs are
+# the latest of each output's paths, so that hold into the top's registers
+# reads better there than flat). Endpoints of the top's own cells under
+# ::hold_eco_margin at FF get delay buffers in front of them, as many as
+# the margin wants and their setup slack at SS allows; the rest of the
+# database is locked, and only the changed nets are routed again.
+set ::hold_eco_margin 10
+set ::hold_eco_buffer BUFx2_ASAP7_75t_L
+# A buffer's delay at FF and its cost at SS, both with the short wire it
+# drives (estimates that the flat check afterwards settles)
+set ::hold_eco_buffer_fast_ps 8
+set ::hold_eco_buffer_slow_ps 25
+set ::hold_eco_setup_keep_ps 20
+set ::hold_eco_max_buffers 4
+
+proc hold_eco_flat {corner out extra} {
+  global work blocks level
+  set netlists [lmap name $blocks {string cat $::env(FLOW_BUILD)/$name/final.v}]
+  lappend netlists $work/hold_eco/$level.v
+  set view [dict get {FF fast SS slow} $corner]
+  set spefs [list - $work/reports/routed.spef]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set name [[$inst getMaster] getName]
+      lappend spefs [$inst getName] $::env(FLOW_BUILD)/$name/abstract/${name}_$view.spef
+    }
+  }
+  set ::env(ECO_CORNER) $corner
+  set ::env(ECO_NETLISTS) $netlists
+  set ::env(ECO_SPEFS) $spefs
+  set ::env(ECO_SDC) constraints/${level}_func.sdc
+  set ::env(ECO_OUT) $out
+  dict for {name value} $extra {
+    set ::env($name) $value
+  }
+  exec sta -no_init -no_splash -exit $::env(FLOW_DIR)/scripts/flat_hold.tcl >@ stdout 2>@ stderr
+  set lines {}
+  set file [open $out]
+  while {[gets $file line] >= 0} {
+    if {[llength $line] != 2 || ![string is double [lindex $line 1]]} {
+      error "hold ECO: unparsed line in $out: $line"
+    }
+    lappend lines $line
+  }
+  close $file
+  return $lines
+}
+
+if {$step eq "hold_eco"} {
+  open_corners routed.odb
+  read_clocked_constraints
+  set block [ord::get_db_block]
+  set eco $work/hold_eco
+  file mkdir $eco
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_L} $eco/$level.v
+
+  # Flat timing names instances as the netlist reads, without the escapes
+  # of the database's names
+  set partitions {}
+  set by_name [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend partitions [$inst getName]
+    }
+    dict set by_name [string map {\\ {}} [$inst getName]] $inst
+  }
+  set hold [hold_eco_flat FF $eco/hold_FF.txt [dict create ECO_MARGIN $::hold_eco_margin]]
+  set own {}
+  set inside 0
+  foreach line $hold {
+    lassign $line pin slack
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    if {[lsearch -exact $partitions [lindex [split $inst_name /] 0]] >= 0} {
+      incr inside
+      continue
+    }
+    if {![dict exists $by_name $inst_name]} {
+      error "hold ECO: endpoint $pin has no instance in the top"
+    }
+    lappend own $pin $slack
+  }
+  set pins [open $eco/pins.txt w]
+  foreach {pin slack} $own {
+    puts $pins $pin
+  }
+  close $pins
+  set setup [dict create]
+  if {[llength $own]} {
+    foreach line [hold_eco_flat SS $eco/setup_SS.txt [dict create ECO_PINS $eco/pins.txt]] {
+      dict set setup {*}$line
+    }
+  }
+
+  # Lock what stands; global routing as in the global step
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  routing_layers
+  global_layers
+  global_route -start_incremental
+
+  set summary [open $eco/summary.txt w]
+  set added 0
+  set fixed 0
+  set short {}
+  set touched {}
+  foreach {pin slack} $own {
+    set room [dict get $setup $pin]
+    set want [expr {int(ceil(($::hold_eco_margin - $slack) / double($::hold_eco_buffer_fast_ps)))}]
+    set allowed [expr {int(floor(($room - $::hold_eco_setup_keep_ps) / double($::hold_eco_buffer_slow_ps)))}]
+    set count [tcl::mathfunc::max 0 [tcl::mathfunc::min $want $allowed $::hold_eco_max_buffers]]
+    puts $summary [format "%s hold %.2f setup %.2f buffers %d" $pin $slack $room $count]
+    if {$count < $want} {
+      lappend short $pin
+    }
+    if {!$count} {
+      continue
+    }
+    set inst [dict get $by_name [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    set terminal [string range $pin [expr {[string last / $pin] + 1}] end]
+    set iterm [$inst findITerm $terminal]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "hold ECO: no connected pin $terminal on [$inst getName]"
+    }
+    lappend touched [$iterm getNet]
+    set location [lmap value [$inst getLocation] {ord::dbu_to_microns $value}]
+    # Buffers and nets take different names: a buffer and a net of one
+    # name made the extracted SPEF ambiguous (sta: pin hold_eco14203:8 not
+    # found)
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [list [$inst getName]/$terminal] -buffer_cell $::hold_eco_buffer \
+        -location $location -buffer_name hold_eco -net_name hold_eco_net
+    }
+    incr added $count
+    incr fixed
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  global_connect
+
+  # The endpoints' former nets lost a pin: their wires go, the new nets
+  # have none yet
+  foreach net [lsort -unique -command compare_net_names $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/hold_eco_congestion.rpt
+  puts $summary "endpoints under $::hold_eco_margin ps at FF: [llength $hold] ($inside inside partitions, [expr {[llength $own] / 2}] in the top)"
+  puts $summary "top endpoints given buffers: $fixed, buffers added: $added, short of the margin: [llength $short]"
+  close $summary
+  puts "Hold ECO: [expr {[llength $own] / 2}] top endpoints under $::hold_eco_margin ps at FF, $added buffers on $fixed of them, [llength $short] short of the margin, $inside endpoints inside partitions"
+  # Detailed routing follows in a session of its own (hold_eco_detail), as
+  # in the slice's ECO
+  write_db $work/held_global.odb
+}
+
+if {$step eq "hold_eco_detail"} {
+  open_corners held_global.odb
+  read_clocked_constraints
+  routing_layers
+  detailed_route -output_drc $reports/hold_eco_drc.rpt -drc_report_iter_step 4 -droute_end_iter 64 -verbose 1
+  if {![design_is_routed]} {
+    error "unrouted nets remain after the hold ECO's detailed routing"
+  }
+  write_db $work/held.odb
+
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports/held.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/held.spef
+  }
+  stage_report held
+}
+
