@@ -41,6 +41,19 @@ proc global_layers {} {
   }
 }
 
+# Stage figures from the routed wires. The extraction reaches the timer only
+# through a SPEF, read for each corner; it drops the router's patches, so
+# the database is written before it.
+proc extracted_report {stage} {
+  global reports
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $reports/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $reports/$stage.spef
+  }
+  stage_report $stage
+}
+
 if {$step eq "global"} {
   open_corners cts.odb
   read_clocked_constraints
@@ -99,14 +112,7 @@ if {$step eq "detail"} {
   # The database goes out before extraction, which drops the router's patches
   write_db $work/routed.odb
 
-  # The extraction reaches the timer only through a SPEF, read for each
-  # corner
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $reports/routed.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/routed.spef
-  }
-  stage_report routed
+  extracted_report routed
 }
 
 # Hold ECO on the routed top, from flat timing over every level (the top
@@ -284,12 +290,6 @@ if {$step eq "hold_eco_detail"} {
     error "unrouted nets remain after the hold ECO's detailed routing"
   }
   write_db $work/held.odb
-
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $reports/held.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/held.spef
-  }
-  stage_report held
+  extracted_report held
 }
 
