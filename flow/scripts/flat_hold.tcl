@@ -3,7 +3,10 @@
 # timing check does, and writes one line a pin to ECO_OUT:
 #   ECO_CORNER=FF: each endpoint whose hold slack is under ECO_MARGIN ps,
 #                  "pin hold_slack", worst first
-#   ECO_CORNER=SS: for each pin listed in ECO_PINS, "pin setup_slack"
+#   ECO_CORNER=SS: for each pin listed in ECO_PINS, "pin setup_slack"; with
+#                  ECO_SETUP_MARGIN and ECO_SETUP_OUT also each endpoint
+#                  whose setup slack is under that margin, "pin setup_slack",
+#                  into ECO_SETUP_OUT
 # ECO_NETLISTS, ECO_SPEFS (pairs of instance path and file, "-" for the top)
 # and ECO_SDC as for the flat check. Any warning while reading stops it,
 # since a black box or an unmatched SPEF net would leave paths out.
@@ -93,5 +96,15 @@ if {$corner eq "FF"} {
   }
   close $pins
   puts "flat_hold SS: setup slack of $listed pins, worst setup [format %.2f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps"
+  if {[info exists ::env(ECO_SETUP_OUT)]} {
+    set ends [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack]
+    set file [open $::env(ECO_SETUP_OUT) w]
+    foreach end $ends {
+      puts $file [format "%s %.2f" [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    close $file
+    puts "flat_hold SS: [llength $ends] endpoints under $::env(ECO_SETUP_MARGIN) ps of setup"
+  }
 }
 close $out

@@ -123,6 +123,7 @@ if {$step eq "detail"} {
 # the margin wants and their setup slack at SS allows; the rest of the
 # database is locked, and only the changed nets are routed again.
 set ::hold_eco_margin 10
+set ::setup_eco_margin 20
 set ::hold_eco_buffer BUFx2_ASAP7_75t_L
 # A buffer's delay at FF and its cost at SS, both with the short wire it
 # drives (estimates that the flat check afterwards settles)
@@ -152,6 +153,10 @@ proc hold_eco_flat {corner out extra} {
     set ::env($name) $value
   }
   exec sta -no_init -no_splash -exit $::env(FLOW_DIR)/scripts/flat_hold.tcl >@ stdout 2>@ stderr
+  return [hold_eco_read $out]
+}
+
+proc hold_eco_read {out} {
   set lines {}
   set file [open $out]
   while {[gets $file line] >= 0} {
@@ -203,10 +208,9 @@ if {$step eq "hold_eco"} {
   }
   close $pins
   set setup [dict create]
-  if {[llength $own]} {
-    foreach line [hold_eco_flat SS $eco/setup_SS.txt [dict create ECO_PINS $eco/pins.txt]] {
-      dict set setup {*}$line
-    }
+  foreach line [hold_eco_flat SS $eco/setup_SS.txt [dict create ECO_PINS $eco/pins.txt \
+      ECO_SETUP_MARGIN $::setup_eco_margin ECO_SETUP_OUT $eco/setup_endpoints_SS.txt]] {
+    dict set setup {*}$line
   }
 
   # Lock what stands; global routing as in the global step
@@ -222,10 +226,59 @@ if {$step eq "hold_eco"} {
   global_route -start_incremental
 
   set summary [open $eco/summary.txt w]
+  set touched {}
+
+  # Setup first: the driver of each endpoint of the top's own cells under
+  # ::setup_eco_margin at SS (flat) goes from x1 to x2 where the kit has
+  # it. The ready inputs' paths end on the egress FIFO's clock-gate
+  # enables, whose AO21x1 drivers carry up to 12.8 fF of routed wire (85 ps
+  # at SS); at x2 the routed c8c14be top read +12.0 ps there against -2.8
+  # ps, on the same wires.
+  set resized {}
+  foreach line [hold_eco_read $eco/setup_endpoints_SS.txt] {
+    lassign $line pin slack
+    set slash [string last / $pin]
+    if {$slash < 0} {
+      continue
+    }
+    set inst_name [string range $pin 0 [expr {$slash - 1}]]
+    if {[lsearch -exact $partitions [lindex [split $inst_name /] 0]] >= 0} {
+      continue
+    }
+    if {![dict exists $by_name $inst_name]} {
+      error "setup ECO: endpoint $pin has no instance in the top"
+    }
+    set iterm [[dict get $by_name $inst_name] findITerm [string range $pin [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if {![$other isOutputSignal]} {
+        continue
+      }
+      set driver [$other getInst]
+      set master [[$driver getMaster] getName]
+      if {[lsearch -exact $resized $driver] >= 0 || ![regsub {x1_ASAP7} $master {x2_ASAP7} larger]} {
+        continue
+      }
+      if {[[ord::get_db] findMaster $larger] eq "NULL"} {
+        continue
+      }
+      replace_cell [get_cells [$driver getName]] $larger
+      $driver setPlacementStatus PLACED
+      lappend resized $driver
+      puts $summary [format "%s setup %.2f: %s %s to %s" $pin $slack [$driver getName] $master $larger]
+      foreach driver_pin [$driver getITerms] {
+        if {[$driver_pin getNet] ne "NULL" && [[$driver_pin getNet] getSigType] eq "SIGNAL"} {
+          lappend touched [$driver_pin getNet]
+        }
+      }
+    }
+  }
+
   set added 0
   set fixed 0
   set short {}
-  set touched {}
   foreach {pin slack} $own {
     set room [dict get $setup $pin]
     set want [expr {int(ceil(($::hold_eco_margin - $slack) / double($::hold_eco_buffer_fast_ps)))}]
@@ -274,7 +327,9 @@ if {$step eq "hold_eco"} {
   global_route -end_incremental -congestion_report_file $reports/hold_eco_congestion.rpt
   puts $summary "endpoints under $::hold_eco_margin ps at FF: [llength $hold] ($inside inside partitions, [expr {[llength $own] / 2}] in the top)"
   puts $summary "top endpoints given buffers: $fixed, buffers added: $added, short of the margin: [llength $short]"
+  puts $summary "drivers sized up for setup: [llength $resized]"
   close $summary
+  puts "Setup ECO: [llength $resized] drivers sized up"
   puts "Hold ECO: [expr {[llength $own] / 2}] top endpoints under $::hold_eco_margin ps at FF, $added buffers on $fixed of them, [llength $short] short of the margin, $inside endpoints inside partitions"
   # Detailed routing follows in a session of its own (hold_eco_detail), as
   # in the slice's ECO
