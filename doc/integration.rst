@@ -157,9 +157,14 @@ Open items
   build, and they carry that miss.
 * The ECO revision waits for the coherence team's ordering review of the
   skip (see Revisions).
-* The quad's setup margin at SS is thin and varies between builds: +24.5 ps
-  at sign-off in the last build from a clean checkout, +5.7 ps and +6.5 ps
-  in the two before, all on the ``mesh_out<k>_ready`` inputs.
+* The quad's setup margin at SS on the ``mesh_out<k>_ready`` inputs is
+  thin and varies between builds: +24.5 ps at sign-off in the build of
+  325fb3f, +5.7 ps and +6.5 ps in the two before. In the build of the next
+  flow (c8c14be), which meets flat hold, the top misses it by 4.5 ps at
+  sign-off (3.6 ps flat, at SS), so the quad's timing at the ready inputs is not signed
+  off for any later build yet. The chip's mesh should leave the ready
+  inputs their full budget (590 ps of the 1,176 ps cycle, as constrained)
+  until a build signs off.
 * The two-quad bench runs on both revisions. On the ECO revision with the
   bit set, the dones are slowed to 40 to 400 cycles and a quarter of the
   requests are aimed at same-home lines of the sets around each walker, so

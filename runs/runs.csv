@@ -39,3 +39,8 @@ hre_redirect-make-signoff-3,signoff,107.7,0.0,5.8,0,0,2831.1
 hre_top-make-signoff-3,signoff,24.5,0.0,7.0,0,0,2477.5
 hre_slice_eco-make-signoff-3,signoff,42.3,0.0,6.7,0,0,3933.3
 hre_top_eco-make-signoff-3,signoff,24.5,0.0,7.0,0,0,2477.5
+hre_slice-make-signoff-4,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_redirect-make-signoff-4,signoff,107.7,0.0,5.8,0,0,2831.1
+hre_top-make-signoff-4,signoff,-4.5,-4.5,15.7,0,0,2573.8
+hre_slice_eco-make-signoff-4,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_top_eco-make-signoff-4,signoff,-4.5,-4.5,15.7,0,0,2573.8

@@ -23,28 +23,38 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
-**Release 1.0 is not made: the design is not signed off as a whole.** One
-uninterrupted `make signoff` on a clean clone of commit 325fb3f with
-`build/` empty (runs/clean_build_325fb3f.rst, log excerpts in
-runs/make_signoff_325fb3f/) built every level of both revisions, and
-**every level of both revisions gives SIGNOFF PASS**; `signoff run
---release` passes on all five configurations in that build (`make
-release`). The project's own flat timing check over the three levels fails
-at FF in both revisions, so the run exited with status 2:
+**Release 1.0 is not made: the design is not signed off as a whole.** The
+last complete build from a clean checkout is that of 325fb3f
+(runs/clean_build_325fb3f.rst): every level of both revisions gave SIGNOFF
+PASS and `signoff run --release` passed on all five configurations, but
+the project's flat timing check missed hold at FF by 1.1 ps, so `make
+signoff` exited 2. The figures of the table below are from that build.
 
-| Miss | Figure | Cause |
-|---|---|---|
-| Flat hold at FF | -1.1 ps on one endpoint, `u_redirect/g_egress[2].u_port/out_payload[53]` to `u_egress2/u_fifo/g_entry[3].data[53]` (the top alone reads it at +8.4 ps) | the redirect's timing view at FF gives the port's output about 10 ps later than the flat netlist does, and the top's hold repair stopped short of its 25 ps margin on 3,536 endpoints, so nothing covered that optimism |
+Commit c8c14be changed the top's flow against that miss (name-sorted
+ordered placement, so that the top now repeats between builds; 25 ps of
+hold margin after the tree; a setup margin for hold repair). One `make
+signoff` of c8c14be from a clean checkout was running when this was
+written (runs/clean_build_c8c14be.rst, runs/make_signoff_c8c14be/): the
+partitions and the ECO slice give SIGNOFF PASS and pass `--release` with
+the same figures as before, and flat hold at FF is now met (+5.78 ps, read
+with the project's flat analysis on that build's databases), but **the
+top misses setup at SS: -4.5 ps at sign-off, -2.8 ps routed in the flow, -3.59 ps flat**, on
+`mesh_out3_ready` into a clock-gate enable of `u_egress3`'s FIFO, and
+sign-off's `slack` check of the top fails on it in both revisions (setup
+-4.5 ps at SS, one endpoint of 7,903; every other check of the top that
+had run passed). The miss is in signoff/pending.
 
-signoff/pending lists the miss. A trial build of the top with a larger hold
-margin after the tree and a repeatable ordered placement met flat hold at
-FF (+5.8 ps) but missed flat setup at SS by 3.4 ps on the thin
-`mesh_out0_ready` input (runs/clean_build_325fb3f.rst), so those changes
-go into the flow together with a fix of the `ready` inputs, then one more
-`make signoff` from a clean checkout. The redirect does not
-change in the ECO revision, and its base sign-off stands for both. Commits
-after 325fb3f change records, documents and the ECO revision's two-quad
-bench (eco/quads.patch), which is not part of any sign-off.
+After that build the flow gained an ECO on the routed top, from flat
+timing over every level (runs/clean_build_c8c14be.rst): delay buffers on
+the top's endpoints under 10 ps of hold at FF, which took the 325fb3f top
+from -1.15 ps to +5.78 ps of flat hold with three buffers (routed to 0
+violations), and, ahead of them, the x1 drivers of the top's endpoints
+under 20 ps of setup at SS sized to x2, which on the c8c14be top's wires
+reads about +12 ps where it read -2.8 ps (timing probe; not yet routed).
+Neither has run inside `make signoff` yet. The next work is that ECO
+routed on the c8c14be top, then one more `make signoff` from a clean
+checkout. The redirect does not change in the
+ECO revision, and its base sign-off stands for both.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
@@ -54,7 +64,7 @@ model`), coverage and mutants at the top. From now on an RTL change needs a
 reason from a report, a review or a failing test. The ECO revision's RTL is
 the patch eco/rtl.patch on that RTL.
 
-Figures below are from that build (the clean checkout of 325fb3f, runs
+Figures below are from the build of the clean checkout of 325fb3f (runs
 `*-make-signoff-3` in runs/runs.csv) unless the row names another run.
 
 | Target | Limit | Base revision | ECO revision | Run |
@@ -93,22 +103,24 @@ Each is a goal on `die_area_um2` in its level's sign-off configuration
 
 Open items that are known:
 
-- Flat hold at FF misses by 1.1 ps on one endpoint in both revisions (see
-  Status and runs/clean_build_325fb3f.rst), so release 1.0 is not made.
-- The top's setup margin is thin. Its worst path (+24.5 ps at SS in the
-  build of 325fb3f, +5.7 ps in that of runs/release_candidate.rst) runs
-  from the input `mesh_out3_ready`, whose port stands at x = 324 um on the
-  south edge while its first cell in `u_egress3` stands at x = 212 um, so
-  the port's driver takes 113 um of wire before the egress FIFO's
-  clock-gate enables. A buffer at the port, or the port beside its egress,
-  would give most of that back (not built yet, since it changes the top's
-  layout).
-- The top does not repeat between builds of the same flow, while the
-  partitions and the ECO slice repeat to the last digit. The cause is found
-  (runs/clean_build_325fb3f.rst): the top's ordered placement of the P, PR
-  and configuration bus registers sorts database handles, whose text holds
-  memory addresses. Sorting by name makes the top's global placement stage
-  give the same database twice (trial); it is not in the flow yet.
+- Flat hold at FF missed by 1.1 ps in the build of 325fb3f; the flow of
+  c8c14be meets it (+5.78 ps), and the hold ECO stage added after it
+  covers the partitions' views' optimism on the top's own endpoints
+  (runs/clean_build_c8c14be.rst).
+- The top misses setup at SS in the build of c8c14be (-4.5 ps at sign-off, -2.8 ps routed
+  alone, -3.59 ps flat; +24.5 ps in the build of 325fb3f, +5.7 ps in that
+  of runs/release_candidate.rst). The path runs from the input
+  `mesh_out3_ready` into the egress FIFO's clock-gate enables. The
+  redirect's egress pins of all four lanes lie between x = 176 and 250 um,
+  so the egresses sit there and the ready ports of slices 0 and 3 stand up
+  to 113 um away; the last gate, an AO21x1, drives 12.8 fF to the clock
+  gate. A kept buffer at each ready port read 29 ps worse at global
+  routing and was withdrawn. The routed top's ECO now sizes those drivers
+  (not yet routed or signed off); the redirect's egress pins in lane order
+  would remove the cause.
+- The top now repeats between builds: its global placement and clock-tree
+  and global-routing figures were the same in a trial and in the clean
+  build of c8c14be, since its ordered placement sorts by name.
 - The redirect's hold repair keeps 10 ps of margin where the slice keeps
   16 ps, since 16 ps reached its buffer cap. The top's hold buffers on the
   mesh input ports come from the ports' zero minimum input delay under full
