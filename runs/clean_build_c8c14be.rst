@@ -153,14 +153,40 @@ run): flat setup endpoints under 20 ps at SS are five clock-gate enables
 drivers among them (``u_egress3/u_fifo/_1522_``, ``_1519_``,
 ``u_egress0/u_fifo/_1530_``, ``_1519_``), and put one BUFx2 on each of the
 three top endpoints under 10 ps of flat hold at FF (+7.45 to +9.50 ps,
-egress 2's FIFO data from the redirect). Its detailed routing and the flat
-timing after it have not run yet.
+egress 2's FIFO data from the redirect).
+
+The ECO routed on the c8c14be top (after this build)
+----------------------------------------------------
+
+The ECO's detailed routing (``ROUTE_STEP=hold_eco_detail``, the flow of
+8d2939b, 4 threads beside a clean build) then ran on that database in a
+lead scratch run on 2026-12-27, followed by the finishing stage from its
+result (``make -o build/flow/hre_top/held.odb build/flow/hre_top/final.odb``
+in the c8c14be build after a checkout of 8d2939b) and sign-off's ``slack``
+check alone on that final database (``signoff run signoff/hre_top.toml
+--only slack``):
+
+- detailed routing: 0 violations after the fourth iteration, 54 minutes;
+- the flow's figures from the extracted routed wires (top alone, the
+  partitions' views): setup at SS **+12.6 ps** (was -2.8 ps), hold at FF
+  +13.6 ps (was +13.5 ps), 26,809 cells (was 26,806);
+- sign-off's ``slack``: PASS, 30 of 30 items; setup +10.6 ps, hold
+  +14.9 ps (the build's run of record read -4.5 ps and +15.7 ps);
+- flat timing over all three levels (flow/scripts/flat_hold.tcl on the
+  partitions' final netlists and extracted parasitics and that final
+  netlist with the ECO's extraction): **setup at SS +14.39 ps**, the worst
+  ``u_egress3/u_fifo/g_entry[3].u_gate/u_icg/ENA`` (the one endpoint under
+  20 ps); **hold at FF +5.78 ps**, the worst on the redirect's own scan
+  path as before, 86 endpoints under 10 ps, none of them the top's own.
+
+Only ``slack`` of the top's sign-off ran on that database; the full
+sign-off of the ECO's result is that of the next clean build.
 
 Not done in this session
 ------------------------
 
-- The ECO stage has not run inside ``make signoff`` yet, and its setup
-  sizing has not been routed in detail.
+- The ECO stage has not run inside ``make signoff`` yet (it has been
+  routed and checked on this build's top, above).
 - The cause of the thin ready paths stays: the egresses sit by the
   redirect's egress pins, up to 113 um from their ready ports. Bringing
   them together (the redirect's egress pins in lane order along its south

@@ -50,10 +50,13 @@ the top's endpoints under 10 ps of hold at FF, which took the 325fb3f top
 from -1.15 ps to +5.78 ps of flat hold with three buffers (routed to 0
 violations), and, ahead of them, the x1 drivers of the top's endpoints
 under 20 ps of setup at SS sized to x2, which on the c8c14be top's wires
-reads about +12 ps where it read -2.8 ps (timing probe; not yet routed).
-Neither has run inside `make signoff` yet. The next work is that ECO
-routed on the c8c14be top, then one more `make signoff` from a clean
-checkout. The redirect does not change in the
+reads about +12 ps where it read -2.8 ps (timing probe). Routed on the
+c8c14be top (runs/clean_build_c8c14be.rst, section The ECO routed on the
+c8c14be top): 4 drivers sized, 3 hold buffers, detailed routing to 0
+violations; sign-off's `slack` check alone on the result passes (setup
++10.6 ps, hold +14.9 ps), and flat timing reads setup +14.39 ps at SS and
+hold +5.78 ps at FF. The ECO has not yet run inside `make signoff`; one
+`make signoff` of 8d2939b from a clean checkout is the next work. The redirect does not change in the
 ECO revision, and its base sign-off stands for both.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
