@@ -148,23 +148,20 @@ move to the new hash before their earlier requests have been answered.
 Open items
 ----------
 
-* Release 1.0 is not made. One uninterrupted ``make signoff`` from a clean
-  checkout of 325fb3f signed off every level of both revisions, and
-  ``signoff run --release`` passes on every configuration in that build,
-  but the flat timing over the three levels misses hold at FF by 1.1 ps on
-  one path from the redirect's egress port 2 into the top's egress FIFO of
-  that port, in both revisions. The views of both revisions come from that
-  build, and they carry that miss.
+* Release 1.0 is the build of a clean checkout of 8d2939b: one
+  uninterrupted ``make signoff`` signed off every level of both revisions,
+  the project's own checks passed (flat timing at SS and FF, flat clock
+  insertion and skew, scan shift, four-state reset, SLVT share,
+  utilization), and ``signoff run --release`` passed on all five configurations in that build. The views of both
+  revisions come from that build (runs/clean_build_8d2939b.rst).
 * The ECO revision waits for the coherence team's ordering review of the
   skip (see Revisions).
 * The quad's setup margin at SS on the ``mesh_out<k>_ready`` inputs is
-  thin and varies between builds: +24.5 ps at sign-off in the build of
-  325fb3f, +5.7 ps and +6.5 ps in the two before. In the build of the next
-  flow (c8c14be), which meets flat hold, the top misses it by 4.5 ps at
-  sign-off (3.6 ps flat, at SS), so the quad's timing at the ready inputs is not signed
-  off for any later build yet. The chip's mesh should leave the ready
-  inputs their full budget (590 ps of the 1,176 ps cycle, as constrained)
-  until a build signs off.
+  the thinnest of the top: +10.6 ps at sign-off in the build of 8d2939b
+  (flat +14.4 ps), after the top's ECO sized the drivers of the egress
+  FIFOs' clock-gate enables; -4.5 ps before it in the build of c8c14be.
+  The chip's mesh should leave the ready inputs their full budget (590 ps
+  of the 1,176 ps cycle, as constrained).
 * The two-quad bench runs on both revisions. On the ECO revision with the
   bit set, the dones are slowed to 40 to 400 cycles and a quarter of the
   requests are aimed at same-home lines of the sets around each walker, so

@@ -24,7 +24,7 @@ hre_top        19:31      SIGNOFF PASS  29 checks; setup +24.5 ps, hold +7.0 ps,
 hre_top_eco    19:33      SIGNOFF PASS  30 checks; setup +24.5 ps, hold +7.0 ps, no cell added
 =============  =========  ============  ====================================================
 
-Each release run was started by hand with the command of ``make release``
+Each release run was started separately with the command of ``make release``
 as soon as its run of record had written its verdict, into
 ``build/signoff/<run>.release``. ``make release`` then found all five up
 to date and printed them (exit 0):

@@ -17,7 +17,7 @@ changes the top's flow only:
   repair's own, so the partitions do not change).
 
 Trials on the way, each on the partitions of the 325fb3f build, judged at
-the tree and at global routing (lead scratch runs, not in the flow):
+the tree and at global routing (scratch runs, not in the flow):
 
 - Margin 25 after the tree, no setup margin for hold repair: flat hold at
   FF +5.8 ps, flat setup at SS -3.4 ps, from the hold buffer at
@@ -127,7 +127,7 @@ of the database is locked; then incremental global routing and detailed
 routing in a session of its own, and the finishing stage from that
 database.
 
-Tried on the routed top of the 325fb3f build (lead scratch run): 86
+Tried on the routed top of the 325fb3f build (scratch run): 86
 endpoints under 10 ps at FF, 84 of them inside the partitions; 3 buffers on
 the 2 endpoints of the top; detailed routing to 0 violations (86 minutes on
 3 threads beside the clean build, since the router rebuilt every net from
@@ -147,7 +147,7 @@ database and extraction, the top alone with the partitions' views), with
 the thirteen x1 drivers of the egress FIFOs' clock-gate enables at x2 and
 the wires unchanged, read setup at SS +12.0 ps where it read -2.8 ps
 (``u_egress3/u_fifo/g_entry[3]`` then worst, whose driver was AO21x2
-already). The ECO's global part on the routed c8c14be top (lead scratch
+already). The ECO's global part on the routed c8c14be top (scratch
 run): flat setup endpoints under 20 ps at SS are five clock-gate enables
 (-3.59, +3.37, +11.23, +15.83, +18.81 ps); it sized the four AO21x1
 drivers among them (``u_egress3/u_fifo/_1522_``, ``_1519_``,
@@ -160,7 +160,7 @@ The ECO routed on the c8c14be top (after this build)
 
 The ECO's detailed routing (``ROUTE_STEP=hold_eco_detail``, the flow of
 8d2939b, 4 threads beside a clean build) then ran on that database in a
-lead scratch run on 2026-12-27, followed by the finishing stage from its
+scratch run on 2026-12-27, followed by the finishing stage from its
 result (``make -o build/flow/hre_top/held.odb build/flow/hre_top/final.odb``
 in the c8c14be build after a checkout of 8d2939b) and sign-off's ``slack``
 check alone on that final database (``signoff run signoff/hre_top.toml

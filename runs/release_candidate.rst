@@ -68,7 +68,7 @@ What ran
    runs/make_signoff/summary.txt.
 
 5. The release runs, each with the same command as ``make release`` (the
-   target came with commit 2a3f1c3's parent and was run by hand in the
+   target came with commit 2a3f1c3's parent and was run outside make in the
    build, as the run of step 1 had started before it), each into
    ``build/signoff/<run>.release``, after that run's record:
 

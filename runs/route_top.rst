@@ -437,5 +437,5 @@ The partitions were not rebuilt for these builds. The shared scripts that
 changed (the tree stage's leaf balancing, the finishing stage's via names,
 the Makefile's grid dependency) change nothing at a level without
 partitions, and the partitions' stage outputs had their dates brought
-forward by hand so that make would not rebuild them; their databases,
+forward outside make so that make would not rebuild them; their databases,
 views and sign-off runs are those of commit 31a098f.

@@ -47,3 +47,8 @@ hre_top_eco-make-signoff-4,signoff,-4.5,-4.5,15.7,0,0,2573.8
 hre_top-eco-c8c14be,routed,-2.8,-2.8,13.5,0,0,43171.3
 hre_top-eco-c8c14be,held,12.6,0.0,13.6,0,0,43171.6
 hre_top-eco-c8c14be,slack,10.6,0.0,14.9,-,-,-
+hre_slice-make-signoff-5,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_redirect-make-signoff-5,signoff,107.7,0.0,5.8,0,0,2831.1
+hre_top-make-signoff-5,signoff,10.6,0.0,14.9,0,0,2574.1
+hre_slice_eco-make-signoff-5,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_top_eco-make-signoff-5,signoff,10.6,0.0,14.9,0,0,2574.1

@@ -64,19 +64,19 @@ hre_top,bench_requests_per_cycle,8
 hre_top,bench_steady_end_ns,11613.9
 hre_top,bench_steady_start_ns,9261.9
 hre_top,bench_transition_requests_per_cycle,5.838
-hre_top,cell_area_um2,2477.52
+hre_top,cell_area_um2,2574.06
 hre_top,core_area_um2,64799.9
 hre_top,die_area_um2,66062.3
 hre_top,excepted_endpoints,338
 hre_top,exceptions,15
-hre_top,hold_slack_ns,0.007017
+hre_top,hold_slack_ns,0.01485
 hre_top,max_delays_ns,11.176
 hre_top,period_ns,1.176
-hre_top,power_mw,73.0879
-hre_top,setup_slack_ns,0.024525
+hre_top,power_mw,73.1902
+hre_top,setup_slack_ns,0.010557
 hre_top,synth_cells,8442
 hre_top,timed_endpoints,17760
-hre_top,wire_length_um,338906
+hre_top,wire_length_um,343212
 hre_top_eco,bench_latency_max_cycles,7
 hre_top_eco,bench_redirected_latency_max_cycles,4
 hre_top_eco,bench_redirected_requests_per_cycle,4
@@ -84,17 +84,17 @@ hre_top_eco,bench_requests_per_cycle,8
 hre_top_eco,bench_steady_end_ns,11613.9
 hre_top_eco,bench_steady_start_ns,9261.9
 hre_top_eco,bench_transition_requests_per_cycle,5.838
-hre_top_eco,cell_area_um2,2477.52
+hre_top_eco,cell_area_um2,2574.06
 hre_top_eco,core_area_um2,64799.9
 hre_top_eco,die_area_um2,66062.3
 hre_top_eco,eco_cells,0
 hre_top_eco,excepted_endpoints,338
 hre_top_eco,exceptions,15
-hre_top_eco,hold_slack_ns,0.007017
+hre_top_eco,hold_slack_ns,0.01485
 hre_top_eco,max_delays_ns,11.176
 hre_top_eco,period_ns,1.176
-hre_top_eco,power_mw,73.1217
-hre_top_eco,setup_slack_ns,0.024525
+hre_top_eco,power_mw,73.224
+hre_top_eco,setup_slack_ns,0.010557
 hre_top_eco,synth_cells,8442
 hre_top_eco,timed_endpoints,17760
-hre_top_eco,wire_length_um,338906
+hre_top_eco,wire_length_um,343212

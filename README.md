@@ -14,8 +14,8 @@ on the routed slice.
 
 ![hre_top routed](runs/hre_top_routed.png)
 
-The routed top of the build of runs/clean_build_325fb3f.rst (clean checkout
-of 325fb3f): the four slices along the north edge, the redirect centred on
+The routed top of the build of runs/clean_build_8d2939b.rst (clean checkout
+of 8d2939b): the four slices along the north edge, the redirect centred on
 the south, the channel above the redirect, the south strip under it with
 the P, PR and E registers, and the M7 straps over everything. The routed
 partitions of the same build are in runs/hre_slice_routed.png,
@@ -23,41 +23,33 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
-**Release 1.0 is not made: the design is not signed off as a whole.** The
-last complete build from a clean checkout is that of 325fb3f
-(runs/clean_build_325fb3f.rst): every level of both revisions gave SIGNOFF
-PASS and `signoff run --release` passed on all five configurations, but
-the project's flat timing check missed hold at FF by 1.1 ps, so `make
-signoff` exited 2. The figures of the table below are from that build.
+**Release 1.0 is commit 8d2939b, signed off in both revisions.** One
+uninterrupted `make signoff` on a fresh clone of 8d2939b with `build/`
+empty (runs/clean_build_8d2939b.rst, runs/make_signoff_8d2939b/; 5 hours
+28 minutes on 15 cores) built every level of both revisions from RTL to
+GDS, gave SIGNOFF PASS on all five sign-off configurations, passed the
+project's own checks of both revisions (flat timing at SS and FF, flat
+clock insertion and skew at every corner, scan shift through every chain,
+four-state reset, SLVT share, utilization) and built both revisions'
+hand-off views (72 files); make printed no error. `signoff run --release`
+then passed on all five configurations in that build. Later commits
+change records and documents only.
 
-Commit c8c14be changed the top's flow against that miss (name-sorted
-ordered placement, so that the top now repeats between builds; 25 ps of
-hold margin after the tree; a setup margin for hold repair). One `make
-signoff` of c8c14be from a clean checkout was running when this was
-written (runs/clean_build_c8c14be.rst, runs/make_signoff_c8c14be/): the
-partitions and the ECO slice give SIGNOFF PASS and pass `--release` with
-the same figures as before, and flat hold at FF is now met (+5.78 ps, read
-with the project's flat analysis on that build's databases), but **the
-top misses setup at SS: -4.5 ps at sign-off, -2.8 ps routed in the flow, -3.59 ps flat**, on
-`mesh_out3_ready` into a clock-gate enable of `u_egress3`'s FIFO, and
-sign-off's `slack` check of the top fails on it in both revisions (setup
--4.5 ps at SS, one endpoint of 7,903; every other check of the top that
-had run passed). The miss is in signoff/pending.
-
-After that build the flow gained an ECO on the routed top, from flat
-timing over every level (runs/clean_build_c8c14be.rst): delay buffers on
-the top's endpoints under 10 ps of hold at FF, which took the 325fb3f top
-from -1.15 ps to +5.78 ps of flat hold with three buffers (routed to 0
-violations), and, ahead of them, the x1 drivers of the top's endpoints
-under 20 ps of setup at SS sized to x2, which on the c8c14be top's wires
-reads about +12 ps where it read -2.8 ps (timing probe). Routed on the
-c8c14be top (runs/clean_build_c8c14be.rst, section The ECO routed on the
-c8c14be top): 4 drivers sized, 3 hold buffers, detailed routing to 0
-violations; sign-off's `slack` check alone on the result passes (setup
-+10.6 ps, hold +14.9 ps), and flat timing reads setup +14.39 ps at SS and
-hold +5.78 ps at FF. The ECO has not yet run inside `make signoff`; one
-`make signoff` of 8d2939b from a clean checkout is the next work. The redirect does not change in the
-ECO revision, and its base sign-off stands for both.
+The build of c8c14be (runs/clean_build_c8c14be.rst) had met flat hold at
+FF but missed the top's setup at SS by 4.5 ps at sign-off, on
+`mesh_out3_ready` into a clock-gate enable of `u_egress3`'s FIFO. The flow
+of 8d2939b ends the top with a scripted ECO on its routed database, judged
+by flat timing over every level (flow/scripts/flat_hold.tcl; route.tcl,
+`ROUTE_STEP=hold_eco` and `hold_eco_detail`): the x1 drivers of the top's
+endpoints under 20 ps of flat setup at SS go to x2 (four AO21 drivers of
+egress clock-gate enables), and the top's endpoints under 10 ps of flat
+hold at FF get delay buffers (three), then incremental global and detailed
+routing (0 violations). The top's setup at SS went from -4.5 to +10.6 ps at
+sign-off, flat from -3.59 to +14.4 ps. The cause of the thin ready paths
+stays (the redirect's egress pins of all four lanes lie between x = 176 and
+250 um, so the egresses sit there, up to 113 um from the ready ports of
+slices 0 and 3); the ECO covers it with sizing, and the redirect's egress
+pins in lane order would remove it.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
@@ -65,10 +57,12 @@ The function checks pass on it: all eleven bench runs, the two-quad bench
 (which hangs on the RTL before the change), the message models (`make
 model`), coverage and mutants at the top. From now on an RTL change needs a
 reason from a report, a review or a failing test. The ECO revision's RTL is
-the patch eco/rtl.patch on that RTL.
+the patch eco/rtl.patch on that RTL. The redirect does not change in the
+ECO revision, and its base sign-off stands for both.
 
-Figures below are from the build of the clean checkout of 325fb3f (runs
-`*-make-signoff-3` in runs/runs.csv) unless the row names another run.
+Figures below are from the `make signoff` of the clean checkout of 8d2939b
+(runs `*-make-signoff-5` in runs/runs.csv, runs/make_signoff_8d2939b/)
+unless the row names another run.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
@@ -78,19 +72,19 @@ Figures below are from the build of the clean checkout of 325fb3f (runs
 | Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (5.491 to 5.790, slower dones, a quarter of the requests aimed at walks), 107,055 to 112,731 skipping requests leave during walks (at least 200 required) | `make sim-quads`, `make sim-quads-one-class` (commit 2a3f1c3), `make eco-sim-quads` (its bench of the commit that aims requests at walks), runs/two_quad.rst |
 | Throughput during a transition | no limit | 5.838 requests per cycle | 5.838 (bit clear) | bench `test=workload` |
 | ECO bench runs | pass | | 21 runs pass, the skip runs among them | `make eco-sim`; 12 of them in the ECO sign-off |
-| Line and branch coverage | 90% | 766 of 766 lines, 340 of 340 branches | 100%, 100% | coverage in the top's sign-off |
+| Line and branch coverage | 90% | 767 of 767 lines, 342 of 342 branches | 776 of 776 lines, 349 of 349 branches | coverage in the top's sign-off |
 | Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`, commit 253c610) | 28 of 30, 18 of 20 | mutants in the top's sign-off; doc/verification.rst |
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | | `make model`, doc/models.rst |
 | Slice sign-off | PASS | **SIGNOFF PASS**, 28 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` |
 | Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` |
-| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +24.5 ps, hold +7.0 ps, 73.09 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +24.5 ps, hold +7.0 ps, 73.12 mW, VDD drop 1.85% | `make signoff` |
+| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +10.6 ps, hold +14.9 ps, 73.19 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +10.6 ps, hold +14.9 ps, 73.22 mW, VDD drop 1.85% | `make signoff` |
 | Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30, top 31 checks: **SIGNOFF PASS** | `make release` in that build |
 | Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` |
 | ECO cells added or moved | at most 400 | | slice 92 added, none moved; top none | goals in the ECO sign-offs |
-| Flat timing over the three levels | met at SS and FF | setup +24.5 ps (SS); **hold -1.1 ps (FF), missed** | setup +25.1 ps (SS); **hold -1.1 ps (FF), missed** | `make checks`, `make eco-checks` in `make signoff` |
-| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 569.2 ps at SS, skew 69.7 ps at most | 569.2 ps at SS, skew 69.7 ps at most | as above |
+| Flat timing over the three levels | met at SS and FF | setup +14.4 ps (SS), hold +5.8 ps (FF) | setup +11.2 ps (SS), hold +5.8 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
+| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 563.9 ps at SS, skew 63.2 ps at most (SS) | 563.9 ps at SS, skew 63.2 ps at most (SS) | as above |
 | Scan shift, four-state reset | every chain flushes; control outputs known | 31 chains; 78 control outputs | slice 4 and top 23 chains; 52 control outputs | as above |
-| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.5% | 0%; slice 59.3% (grant region 65.0%), top 66.5% | as above |
+| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.6% | 0%; slice 59.3% (grant region 65.0%), top 66.6% | as above |
 | Cells, all levels (plan about 108,000) | | 104,370 | 104,954 | `all_levels_cells` of the top's sign-off |
 
 Outlines at RTL freeze, derived from the starting utilizations:
@@ -106,21 +100,18 @@ Each is a goal on `die_area_um2` in its level's sign-off configuration
 
 Open items that are known:
 
-- Flat hold at FF missed by 1.1 ps in the build of 325fb3f; the flow of
-  c8c14be meets it (+5.78 ps), and the hold ECO stage added after it
-  covers the partitions' views' optimism on the top's own endpoints
+- The top's setup at SS is thinnest on the paths from the `mesh_out`
+  ready inputs into the egress FIFOs' clock-gate enables (+10.6 ps at
+  sign-off, flat +14.4 ps, after the ECO's sizing; -4.5 ps before it in
+  the build of c8c14be). The redirect's egress pins of all four lanes lie
+  between x = 176 and 250 um, so the egresses sit there and the ready
+  ports of slices 0 and 3 stand up to 113 um away. The redirect's egress
+  pins in lane order would remove the cause; that rebuilds the redirect.
+- Flat hold at FF is +5.8 ps, on the redirect's own scan path; a
+  partition's timing view carries each output's latest path only, so the
+  top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
+  covers its own endpoints from the flat analysis
   (runs/clean_build_c8c14be.rst).
-- The top misses setup at SS in the build of c8c14be (-4.5 ps at sign-off, -2.8 ps routed
-  alone, -3.59 ps flat; +24.5 ps in the build of 325fb3f, +5.7 ps in that
-  of runs/release_candidate.rst). The path runs from the input
-  `mesh_out3_ready` into the egress FIFO's clock-gate enables. The
-  redirect's egress pins of all four lanes lie between x = 176 and 250 um,
-  so the egresses sit there and the ready ports of slices 0 and 3 stand up
-  to 113 um away; the last gate, an AO21x1, drives 12.8 fF to the clock
-  gate. A kept buffer at each ready port read 29 ps worse at global
-  routing and was withdrawn. The routed top's ECO now sizes those drivers
-  (not yet routed or signed off); the redirect's egress pins in lane order
-  would remove the cause.
 - The top now repeats between builds: its global placement and clock-tree
   and global-routing figures were the same in a trial and in the clean
   build of c8c14be, since its ordered placement sorts by name.
@@ -177,8 +168,9 @@ patched RTL and `make eco-sim-quads` the two-quad bench on it; `make model` runs
 `signoff run --record` on each (the partitions and the ECO stage beside the
 top's flow, `make -j`), then the project's own checks (`make checks`,
 `make eco-checks`) and the hand-off views of both revisions (`make
-handoff`, under build/handoff/ and build/handoff/eco/). It takes about three
-and a half hours on 15 cores (3 hours 32 minutes for 325fb3f). `make release` then runs `signoff run
+handoff`, under build/handoff/ and build/handoff/eco/). It takes about five
+and a half hours on 15 cores (5 hours 28 minutes for 8d2939b, whose top's
+ECO on the routed database adds about 40 minutes). `make release` then runs `signoff run
 --release` on all five configurations in that build (goals, the figures
 within 2% of the record that `make signoff` wrote, nothing open), each into
 build/signoff/<run>.release; about an hour.
