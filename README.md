@@ -93,7 +93,7 @@ Outlines at RTL freeze, derived from the starting utilizations:
 |---|---|---|---|
 | `hre_slice` | 97.04 x 91.53 um (8,881.9 um2) | 53% | 59.2% |
 | `hre_redirect` | 165.29 x 29.70 um (4,909.2 um2) | 50% | 63.4% |
-| `hre_top` | 434.59 x 152.01 um (66,062.3 um2; 2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um) | the partitions' outlines | 66.5% |
+| `hre_top` | 434.59 x 152.01 um (66,062.3 um2; 2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um) | the partitions' outlines | 66.6% |
 
 Each is a goal on `die_area_um2` in its level's sign-off configuration
 (added after the `make signoff` run of cbc6273); the release runs pass them.
@@ -112,9 +112,10 @@ Open items that are known:
   top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
   covers its own endpoints from the flat analysis
   (runs/clean_build_c8c14be.rst).
-- The top now repeats between builds: its global placement and clock-tree
-  and global-routing figures were the same in a trial and in the clean
-  build of c8c14be, since its ordered placement sorts by name.
+- The top now repeats between builds: its clock-tree, global-routing and
+  routed figures were the same in the clean builds of c8c14be and 8d2939b,
+  and its ECO made the same changes in both, since its ordered placement
+  sorts by name.
 - The redirect's hold repair keeps 10 ps of margin where the slice keeps
   16 ps, since 16 ps reached its buffer cap. The top's hold buffers on the
   mesh input ports come from the ports' zero minimum input delay under full
