@@ -71,7 +71,3 @@ what = "constant_output"
 names = ["cfg_rdata[16]", "cfg_rdata[17]", "cfg_rdata[18]", "cfg_rdata[19]", "cfg_rdata[20]", "cfg_rdata[21]", "cfg_rdata[22]", "cfg_rdata[23]", "cfg_rdata[24]", "cfg_rdata[25]", "cfg_rdata[26]", "cfg_rdata[27]", "cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
 reason = "DRAIN holds 16 bits; the upper read data bits are zero"
 
-# The outline fixed at RTL freeze: 165.294 x 29.70 um, from the scan netlist's cells at 50% of the core
-[[goal]]
-figure = "die_area_um2"
-max = 4909.3

@@ -71,7 +71,3 @@ reason = "scan flops are swapped in and the chains stitched on the placed databa
 macro_mw.fakeram7_256x32 = 2.0
 macro_mw.fakeram7_128x64 = 2.0
 
-# The outline fixed at RTL freeze: 97.038 x 91.53 um, from the scan netlist's cells and the SRAMs at 53% of the core
-[[goal]]
-figure = "die_area_um2"
-max = 8881.9

@@ -102,7 +102,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched on the placed database"
 
-# The outline fixed at RTL freeze: 434.592 x 152.01 um, the partitions' outlines with the channel, strips and margins of flow/hre_top/outline.tcl
-[[goal]]
-figure = "die_area_um2"
-max = 66062.4
