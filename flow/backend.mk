@@ -262,3 +262,13 @@ handoff: $(foreach level,$(FLOW_LEVELS),$(FLOW_BUILD)/$(level)/abstract/$(level)
 
 # The top's own abstract, for the chip
 $(eval $(call flow_abstract_rule,hre_top))
+
+# The top's mesh port paths lane by lane at one stage of its build
+# (EGRESS_STAGE=placed, cts, grt, routed or held; flow/scripts/egress_report.tcl).
+# It reads the stage's database and builds nothing.
+EGRESS_STAGE ?= grt
+.PHONY: egress-report
+egress-report:
+	test -f $(FLOW_BUILD)/hre_top/$(EGRESS_STAGE).odb || { echo "no $(EGRESS_STAGE) database of hre_top"; exit 1; }
+	export EGRESS_STAGE=$(EGRESS_STAGE); $(call flow_stage,hre_top,egress_report,egress_report_$(EGRESS_STAGE))
+	cat $(FLOW_BUILD)/hre_top/reports/egress_$(EGRESS_STAGE).rpt

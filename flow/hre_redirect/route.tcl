@@ -13,4 +13,4 @@ foreach layer {M2 M4 M6} {
 set ::grt_slew_margin 30
 
 # Hold margin as after the tree
-set ::hold_margin 10
+set ::hold_margin 16

@@ -416,13 +416,19 @@ set ::hold_buffer_percent 60
 # 2,712 and left setup at -86 ps at global routing.
 set ::hold_margin 25
 
-# Hold repair leaves 30 ps of setup slack on the paths it buffers. With
+# Hold repair leaves 60 ps of setup slack on the paths it buffers. With
 # none, it put a hold buffer (51 ps at SS) at the mesh_out0_ready input,
 # ahead of the egress FIFO's read logic and its clock-gate enables, which
 # left 8.7 ps of setup there on placement parasitics and -3.4 ps routed
-# (flat timing at SS). These ready inputs are the top's critical paths: the
-# redirect's egress pins of all four lanes lie between x = 176 and 250 um,
-# so that the egresses sit there and the ports of slices 0 and 3 are up to
-# 113 um away. A strong buffer at each ready port, kept by repair, read
-# 29 ps worse at global routing, and was left out.
-set ::hold_setup_margin 30
+# (flat timing at SS). Each ready input also reaches the FIFO's registers,
+# clocked about 170 ps after its clock gates, where hold needs the delay
+# that the enables can't give. With the FIFOs at their ports and 30 ps
+# here, repair still put one to three BUFx2 (26 to 68 ps at SS) at each
+# ready port, and the ready paths read 26.8 to 52.0 ps after the tree
+# (SS, placement parasitics); with 60 ps one or two a lane remain on them,
+# 1,202 hold buffers in all against 1,483, and they read 43.7 to 58.0 ps
+# (90 ps gave the same). Marking the ready paths' nets untouchable instead
+# made repair buffer each FIFO register's own input (8,864 buffers). A
+# strong buffer at each ready port, kept by repair, read 29 ps worse at
+# global routing, and was left out.
+set ::hold_setup_margin 60

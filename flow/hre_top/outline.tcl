@@ -41,3 +41,27 @@ proc top_outline {slice_width slice_height redirect_width redirect_height} {
     slice_x $slice_x slice_y [expr {$die_height - $margin - $north_strip - $slice_height}] \
     redirect_x [expr {($die_width - $redirect_width) / 2}] redirect_y [expr {$margin + $south_strip}]]
 }
+
+# Mesh ports of slice k lie on the south edge under it. The west part
+# (::ingress_share of the slice's width) takes the mesh_in and
+# mesh_redirect ports with their P and PR registers, under the slice's own
+# mesh pins in the west of its south edge; the east part takes the mesh_out
+# ports with their egress FIFO E. The E registers thus sit at the ports
+# that time their ready input (what is left of the period after its 590 ps
+# budget), and the redirect's egress lane k, whose header has a full cycle
+# from the redirect's flops to the FIFO, leaves the redirect's south edge
+# at the place nearest that part (flow/hre_redirect/pins.tcl).
+set ::ingress_share 0.6
+
+# The x spans (um) of each slice's two parts: a dict from slice index to
+# {ingress_left ingress_right egress_left egress_right}
+proc mesh_spans {outline slice_width} {
+  set spans {}
+  set index 0
+  foreach left [dict get $outline slice_x] {
+    set split [expr {$left + $::ingress_share * $slice_width}]
+    dict set spans $index [list $left $split $split [expr {$left + $slice_width}]]
+    incr index
+  }
+  return $spans
+}

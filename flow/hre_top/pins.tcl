@@ -4,27 +4,22 @@ set die [[ord::get_db_block] getDieArea]
 set die_width [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-# Tag ports on the north edge above their slice, mesh ports on the south
-# edge under slice k
-set ::ingress_share 0.6
+# Tag ports on the north edge above their slice. Mesh ports on the south
+# edge under slice k, in the two parts of its span that the top's outline
+# gives (mesh_spans): mesh_in and mesh_redirect in the west part, under
+# the slice's mesh pins, with their P and PR registers; mesh_out in the
+# east part, with its egress FIFO (place.tcl)
+source $flow_dir/hre_top/outline.tcl
 foreach inst [find_insts hre_slice] {
   regexp {(\d+)$} [$inst getName] -> index
   set box [$inst getBBox]
   set left [ord::dbu_to_microns [$box xMin]]
   set right [ord::dbu_to_microns [$box xMax]]
+  set split [expr {$left + $::ingress_share * ($right - $left)}]
   set_io_pin_constraint -region top:$left-$right -pin_names [port_names tag${index}_*]
-  if {$index in {1 2}} {
-    # The P and PR registers of slices 1 and 2 sit in the south strip under
-    # the west part of their slice (place.tcl), and their input ports under
-    # them
-    set ingress_right [expr {$left + $::ingress_share * ($right - $left)}]
-    set_io_pin_constraint -region bottom:$left-$ingress_right \
-      -pin_names [concat [port_names mesh_in${index}_*] [port_names mesh_redirect${index}_*]]
-    set_io_pin_constraint -region bottom:$left-$right -pin_names [port_names mesh_out${index}_*]
-  } else {
-    set mesh [concat [port_names mesh_in${index}_*] [port_names mesh_redirect${index}_*] [port_names mesh_out${index}_*]]
-    set_io_pin_constraint -region bottom:$left-$right -pin_names $mesh
-  }
+  set_io_pin_constraint -region bottom:$left-$split \
+    -pin_names [concat [port_names mesh_in${index}_*] [port_names mesh_redirect${index}_*]]
+  set_io_pin_constraint -region bottom:$split-$right -pin_names [port_names mesh_out${index}_*]
 }
 
 # Ring in on the west edge with its clock and reset, ring out on the east

@@ -47,7 +47,8 @@ proc placement_nets {inst} {
   return [lsort -unique -command compare_names $nets]
 }
 
-proc place_ordered {modules x1 y1 x2 y2} {
+# The cells of the modules, and the port buffers on their nets
+proc module_cells {modules} {
   set block [ord::get_db_block]
   set cells {}
   foreach inst [$block getInsts] {
@@ -75,6 +76,49 @@ proc place_ordered {modules x1 y1 x2 y2} {
     }
   }
   lappend cells {*}[lsort -unique -command compare_names $buffers]
+  return $cells
+}
+
+# The cells of the modules moved into the box as one block: each keeps its
+# place relative to the others as global placement left it, and the block
+# is scaled down where it is wider or taller than the box. The detailed
+# placer then legalizes them.
+proc move_block {modules x1 y1 x2 y2} {
+  set cells [module_cells $modules]
+  set xs {}
+  set ys {}
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys [expr {$y + [[$inst getMaster] getHeight]}]
+    lappend ys $y
+  }
+  set cx1 [tcl::mathfunc::min {*}$xs]
+  set cx2 [tcl::mathfunc::max {*}[lmap inst $cells {expr {[lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth]}}]]
+  set cy1 [tcl::mathfunc::min {*}$ys]
+  set cy2 [tcl::mathfunc::max {*}$ys]
+  set sx [expr {min(1.0, double($x2 - $x1) / max(1, $cx2 - $cx1))}]
+  set sy [expr {min(1.0, double($y2 - $y1) / max(1, $cy2 - $cy1))}]
+  # Centred in the box where the block is smaller than it
+  set ox [expr {$x1 + (($x2 - $x1) - $sx * ($cx2 - $cx1)) / 2.0}]
+  set oy [expr {$y1 + (($y2 - $y1) - $sy * ($cy2 - $cy1)) / 2.0}]
+  set site [ord::microns_to_dbu 0.054]
+  set row_height [ord::microns_to_dbu 0.27]
+  foreach inst $cells {
+    lassign [$inst getLocation] x y
+    set nx [expr {int(round(($ox + $sx * ($x - $cx1)) / $site)) * $site}]
+    set ny [expr {int(round(($oy + $sy * ($y - $cy1)) / $row_height)) * $row_height}]
+    set nx [expr {min(max($nx, $x1), $x2 - [[$inst getMaster] getWidth])}]
+    set ny [expr {min(max($ny, $y1), $y2 - [[$inst getMaster] getHeight])}]
+    $inst setLocation $nx $ny
+  }
+  puts [format "Moved %d cells of %s as one block from x %.1f-%.1f, y %.1f-%.1f um, scaled %.2f by %.2f" \
+    [llength $cells] $modules [ord::dbu_to_microns $cx1] [ord::dbu_to_microns $cx2] \
+    [ord::dbu_to_microns $cy1] [ord::dbu_to_microns $cy2] $sx $sy]
+}
+
+proc place_ordered {modules x1 y1 x2 y2} {
+  set cells [module_cells $modules]
 
   # Start at the box's centre; pins outside the box stay where they are
   set cx [expr {($x1 + $x2) / 2.0}]
@@ -211,25 +255,40 @@ proc level_placed {} {
   set channel_bottom [expr {[$redirect yMax] + $halo}]
   set channel_top [expr {[$slice yMin] - $halo}]
 
-  # Boxes: the P and PR registers of slices 1 and 2 in the south strip
-  # under the west part of their slice (::ingress_share of its width, where
-  # pins.tcl puts their mesh input ports), their outputs crossing the
-  # redirect on M7 to the slice's pins; the configuration bus under slice
-  # 1's configuration pins; the ring node, the crossing and the sequencer in
-  # the southwest region, by the ring ports. Left to the placer, these
-  # gathered in the channel under the gap between slices 1 and 2 with the
-  # clock tap, and global routing overflowed there (3,397, horizontal); the
-  # configuration bus in the southwest region missed setup to slices 2 and
-  # 3 by up to 606 ps. With the P and PR registers in the channel, global
-  # routing needed 25 to 33 rounds and detoured the clock leaf nets there
-  # (a P register's clock at 1,097 ps, against about 600); with both in the
-  # strip, 6 rounds, and hold is met.
+  # Boxes in the south strip under each slice k, in the two parts of its
+  # span that pins.tcl gives the mesh ports (mesh_spans in the top's
+  # outline): the P and PR registers (u_ingress<k>, u_ingress_redirect<k>)
+  # in the west part, their outputs crossing to the slice's mesh pins; the
+  # egress FIFO E (u_egress<k>, with its clock gates) in the east part,
+  # beside the mesh_out<k> ports whose ready input it times. Left to the
+  # placer, all four FIFOs gathered between x 176 and 250 um, under the
+  # redirect's egress pins, up to 119 um from the ready ports of slices 0
+  # and 3. Each FIFO moves there as one block, as global placement arranged
+  # it (move_block): ordered and spread over the box cell by cell
+  # (place_ordered), its read logic came apart, and the ready paths to the
+  # clock-gate enables read 70 ps at placement where the placer's
+  # arrangement with 119 um of wire read 117 ps (SS, ideal clocks). The configuration bus sits under slice 1's configuration pins;
+  # the ring node, the crossing and the sequencer in the southwest region,
+  # by the ring ports. Left to the placer, the P and PR registers and the
+  # configuration bus gathered in the channel under the gap between slices
+  # 1 and 2 with the clock tap, and global routing overflowed there (3,397,
+  # horizontal); the configuration bus in the southwest region missed setup
+  # to slices 2 and 3 by up to 606 ps. With the P and PR registers of
+  # slices 1 and 2 in the channel, global routing needed 25 to 33 rounds
+  # and detoured the clock leaf nets there (a P register's clock at
+  # 1,097 ps, against about 600); with both in the strip, 6 rounds, and
+  # hold is met.
   set boxes {}
+  set blocks {}
   set core [$block getCoreArea]
-  foreach index {1 2} {
-    set box [[$block findInst u_slice$index] getBBox]
-    lappend boxes [list u_ingress$index u_ingress_redirect$index] [list [$box xMin] [expr {[$core yMin] + [ord::microns_to_dbu 0.5]}] \
-      [expr {[$box xMin] + int($::ingress_share * [$box getDX])}] [expr {[$redirect yMin] - $halo}]]
+  set strip_bottom [expr {[$core yMin] + [ord::microns_to_dbu 0.5]}]
+  set strip_top [expr {[$redirect yMin] - $halo}]
+  foreach inst [lsort -command compare_names [find_insts hre_slice]] {
+    regexp {(\d+)$} [$inst getName] -> index
+    set box [$inst getBBox]
+    set split [expr {[$box xMin] + int($::ingress_share * [$box getDX])}]
+    lappend boxes [list u_ingress$index u_ingress_redirect$index] [list [$box xMin] $strip_bottom $split $strip_top]
+    lappend blocks [list u_egress$index] [list $split $strip_bottom [$box xMax] $strip_top]
   }
   set slice1 [[$block findInst u_slice1] getBBox]
   lappend boxes u_cfg_bus [list [expr {[$slice1 xMax] - [ord::microns_to_dbu 22.0]}] $channel_bottom \
@@ -247,6 +306,9 @@ proc level_placed {} {
   foreach pass {1 2} {
     foreach {modules box} $boxes {
       place_ordered $modules {*}$box
+    }
+    foreach {modules box} $blocks {
+      move_block $modules {*}$box
     }
     source $flow_dir/$level/pins.tcl
   }

@@ -29,8 +29,14 @@ set ::hold_buffer_percent 60
 # -1.1 ps (mesh_in0 header ports into u_ingress0's spare registers).
 set ::hold_margin 25
 
-# Setup slack that hold repair leaves, as the setup repair's own margin
-set ::hold_setup_margin 10
+# Setup repair at global routing works on every path under 40 ps, for the
+# 30 ps that the top keeps at sign-off, and hold repair leaves 60 ps of
+# setup slack on the paths it buffers, as after the tree. With 10 ps for
+# both, the worst ready path read 23.1 ps at global routing after repair
+# (SS, global routing parasitics); with these, 36.6 ps, and the top's
+# worst path is tag2_dlv1_ready into slice 2 at 28.4 ps.
+set ::grt_setup_margin 40
+set ::hold_setup_margin 60
 
 # Slew margin of 30% at global routing: the routed top had 59 pins over
 # the 320 ps limit at SS (up to 436 ps, scan flops' QN driving long wires in
