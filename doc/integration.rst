@@ -10,7 +10,9 @@ Placement and clocks
 
 The quad is a hard macro of 434.59 x 152.01 um (the outline of the
 layout described in the README). Its tag ports lie on the north edge above each slice and must face
-the cache slices, its mesh ports on the south edge under mesh port *k*, the
+the cache slices, its mesh ports on the south edge under slice *k* (the
+``mesh_in<k>`` and ``mesh_redirect<k>`` ports in the west 60% of the
+slice's width, the ``mesh_out<k>`` ports in the east 40%), the
 ring input on the west edge and the ring output on the east edge.
 ``core_clk`` enters at the southwest corner. The quad's ``core_clk``
 insertion delay is balanced to at most 595 ps so that it can be matched to

@@ -533,9 +533,19 @@ toward the mesh ports, and the top's own logic fills the strips around it.
     |             +-------------------------------------------+               |
     |             |                u_redirect                 |               |
     |             +-------------------------------------------+               |
-    |                     mesh ingress P and egress E                         |
+    |      | P0 PR0  E0 |  | P1 PR1  E1 |  | P2 PR2  E2 |  | P3 PR3  E3 |      |
     +-------------------------------------------------------------------------+
      core_clk (SW)     mesh 0        mesh 1        mesh 2        mesh 3
+
+Under each slice *k*, the south strip holds the mesh ingress registers P
+and PR of mesh port *k* in the west 60% of the slice's width, under the
+slice's own mesh pins, with the ``mesh_in<k>`` and ``mesh_redirect<k>``
+ports below them; and the egress FIFO E of port *k* in the east 40%, with
+the ``mesh_out<k>`` ports below it, so that each FIFO's ready input and
+its clock-gate enables sit at their port. The redirect's egress lanes
+``egr<k>`` leave its south edge in lane order, each as near to its FIFO as
+the edge allows; the header from the redirect's egress registers to the
+FIFO has a full cycle.
 
 Sizes are derived from the trial synthesis (see runs/cell_counts.rst) as
 follows. Cell areas are those of the scan netlist, every flop swapped for its

@@ -52,3 +52,17 @@ hre_redirect-make-signoff-5,signoff,107.7,0.0,5.8,0,0,2831.1
 hre_top-make-signoff-5,signoff,10.6,0.0,14.9,0,0,2574.1
 hre_slice_eco-make-signoff-5,signoff,42.3,0.0,6.7,0,0,3933.3
 hre_top_eco-make-signoff-5,signoff,10.6,0.0,14.9,0,0,2574.1
+hre_top-lane-trial-r10,cts,-1.6,-1.6,7.6,-,-,43049.6
+hre_top-lane-trial-r10,grt,-1.2,-1.2,-1.5,0,-,43169.5
+hre_top-lane-trial-ordered,cts,20.6,0.0,24.0,-,-,42953.8
+hre_top-lane-trial-block,cts,32.3,0.0,14.1,-,-,43040.4
+hre_top-lane-trial-block,grt,19.1,0.0,23.1,0,-,43182.8
+hre_top-lane-trial-block60,cts,49.1,0.0,14.1,-,-,43042.1
+hre_top-lane-trial-block60,grt,22.3,0.0,22.0,0,-,43179.7
+hre_top-lane-trial-block60-grt40,grt,28.4,0.0,22.0,0,-,43179.9
+hre_top-lane-trial-block60-grt40,routed,46.9,0.0,11.5,0,0,43179.9
+hre_redirect-lane-1,cts,175.4,0.0,9.3,-,-,2835.7
+hre_redirect-lane-2,cts,194.0,0.0,14.2,-,-,2955.6
+hre_redirect-lane-2,grt,168.1,0.0,10.1,0,-,2993.1
+hre_slice-lane-1,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_slice_eco-lane-1,signoff,42.3,0.0,6.7,0,0,3933.3

@@ -1,0 +1,176 @@
+Egress by lane, the redirect's hold margin and its routing
+==========================================================
+
+Work towards release 1.1 on the review of release 1.0: the top's setup on
+the ``mesh_out`` ready inputs at its cause, the redirect's hold margin and
+the redirect's slow detailed routing. The slice does not change.
+
+Trials on early views
+---------------------
+
+Each trial top below starts from the same early views: the slice's and
+the redirect's abstracts written from their databases after the tree
+(``ABSTRACT_STAGE=cts``), the redirect with its egress pins in lane order.
+The trial "release 1.0 scripts" instead has the redirect and the top of
+commit 4d16b94 (the release 1.0 flow; all egress pins between x = 176 and
+250 um of the top), on the same slice. Figures are the worst setup slack
+at SS from each ``mesh_out<k>_ready`` input into its egress FIFO (lanes 0
+to 3), from ``make egress-report`` (flow/scripts/egress_report.tcl) on
+the stage's database with placement parasitics; the placed stage has
+ideal clocks. "Stage" is the global-routing stage's own report (global
+routing parasitics).
+
+=================================  ==========================  =======================  ==========================  =============
+Trial                              Placed (ideal clocks)       After the tree           Global routing              Stage, WNS
+=================================  ==========================  =======================  ==========================  =============
+release 1.0 scripts                180.0, 242.5, 230.5, 117.2  22.7, 10.0, 7.0, -1.9    39.9, 40.9, 31.2, -8.1      -1.2 ps
+E ordered and spread in its box    70.1, 180.7, 71.2, 69.9     22.7, 7.7, 37.7, 22.0    not converged, stopped      
+E moved as one block               241.5, 247.6, 233.9, 215.4  35.8, 52.0, 49.0, 26.8   38.7, 53.1, 57.2, 38.4      19.1 ps
+as above, hold repair leaves 60    same                        43.7, 52.2, 58.0, 46.5   42.6, 52.6, 61.2, 57.6      22.3 ps
+as above, and setup repair to 40   same                        same                     60.8, 70.8, 61.2, 57.6      28.4 ps
+=================================  ==========================  =======================  ==========================  =============
+
+The last trial went on through detailed routing (four threads; 5,099
+violations in the first pass, 0 after seven): with extracted parasitics the
+ready paths read 64.9, 80.9, 47.0 and 48.5 ps, and the routed stage's own
+report 46.9 ps of setup at SS and 11.5 ps of hold at FF for the top alone
+(the build of release 1.0: -2.8 ps of routed setup before its ECO). The
+header paths from the redirect keep 545 ps or more, the ``mesh_in`` paths
+154 ps or more and the P and PR registers' paths into the slices 367 ps or
+more.
+
+The wire from each ready port to the cells it drives (longest Manhattan
+distance): 76.5, 9.8, 20.5 and 119.1 um with the release 1.0 scripts,
+9.0, 8.5, 9.3 and 9.2 um with the FIFOs moved as one block.
+
+What the trials showed:
+
+- With the FIFOs at their ports but ordered and spread over their boxes
+  cell by cell (place_ordered, as the P and PR registers are placed), the
+  read logic between the ready input and the clock-gate enables came
+  apart: the nets of the NAND3, the two inverters, the AND3 and the AO21s
+  on that path carried 2 to 10 times the capacitance (10.2 against 8.1 fF
+  at the NAND3, 4.68 against 0.47 fF at the enable's driver), and the
+  ready paths read 70 ps at placement against 117 to 242 ps. Global
+  routing of that top did not converge in 31 rounds. Moving each FIFO as
+  one block, keeping the arrangement that global placement gave it and
+  scaling it into the box (move_block in flow/hre_top/place.tcl), keeps
+  the logic compact.
+- After the tree, the ready path's budget is what the 590 ps input delay
+  leaves of the period, less the clock-gate's early clock: the gate of
+  entry 3 is clocked about 170 ps before the FIFO's registers, which sit at
+  the mean that the input delay counts from, and its setup time with a slow
+  enable is about 50 ps. A hold buffer on the ready net (one to three
+  BUFx2, 26 to 68 ps at SS) cost the rest. Each ready input also reaches
+  the FIFO's registers, where hold needs the delay. With hold repair
+  leaving 60 ps of setup on the paths it buffers, one or two a lane remain
+  and the paths read 43.7 to 58.0 ps; marking the ready paths' nets
+  untouchable made repair buffer each FIFO register's own input instead
+  (8,864 hold buffers against 1,202), and was dropped.
+- With setup repair at global routing working on every path under 40 ps,
+  the top's worst path at global routing is no longer a ready input but
+  ``tag2_dlv1_ready`` into slice 2 (28.4 ps, stage report). Its input delay
+  counts from a reference register of the top at 666 ps, while the slice's
+  registers sit near 605 ps: the top's registers are balanced to the
+  partitions' on placement parasitics and come out later on routed wire.
+
+The redirect's hold repair
+--------------------------
+
+Hold slack at FF before repair (the hold buffers of the redirect's tree
+stage taken out again; placement parasitics), by endpoint:
+
+=====================  ================================  ================================
+Endpoints              hre_redirect                      hre_slice
+=====================  ================================  ================================
+D pins fed from ports  2,091 under 30 ps; median -16.8,  1,279 under 30 ps; median +10.6,
+                       1,905 negative, worst -28.9 ps    368 negative, worst -22.7 ps
+scan inputs (SI)       3,198 under 30 ps; median +7.5    3,687 under 30 ps; median +11.4
+=====================  ================================  ================================
+
+The lane buffers' entry registers capture the lane input ports straight
+from their port buffers. The ports' minimum input delay is 0 at the mean
+register arrival, the capture clock takes the 5% late derate and 8 ps of
+uncertainty, and the entry registers sit on gated leaves that leaf
+balancing delayed by two 15 ps steps, 26 to 28 ps after the mean at FF.
+The scan shift paths have little slack of their own (QN to the next SI),
+so that at 16 ps nearly every one needs a buffer. At 10 ps the tree
+stage's repair inserted 4,549 buffers; at 16 ps it reached its cap of 30%
+of the cells (RSZ-0060). With a 40% cap it inserts 6,194 and reaches the
+16 ps margin of the other levels (14.2 ps after legalization at the tree
+stage), for 120 um2 more cell area (2,955.6 against 2,835.7 um2).
+
+Two other ways were tried on the same database and not kept:
+
+- Leaving the leaves of the port registers out of leaf balancing: the
+  port registers are over half the redirect's registers, so the mean
+  moved with them; repair still reached its cap (4,823 buffers).
+- Crediting the input ports 6 ps of minimum input delay during repair
+  only, so that they keep 10 ps and the register paths 16 ps: 4,902
+  buffers, and the cap was reached.
+
+The redirect's detailed routing
+-------------------------------
+
+The first two passes of detailed routing on the redirect with the egress
+pins in lane order (hold margin still 10 ps; 18,417 violations after the
+first pass, 9,875 after the second) left their markers in the middle
+third of the block (scripts/drc_summary.py on the report of the second
+pass):
+
+=================  =======
+x (um)             Markers
+=================  =======
+0 to 40            827
+40 to 60           1,299
+60 to 80           1,938
+80 to 100          3,495
+100 to 120         1,360
+120 to 140         737
+140 to 165         343
+=================  =======
+
+Three quarters lie on M2 to M4: end-of-line keep-out (3,183 on M2, 972 on
+M4, 772 on M3), shorts (1,244 on M2) and spacing. The nets they name most
+are the retire hub's select nets (``u_retire_hub/net3181`` and the like, a
+BUFx3 or AND2 driving 28 to 34 AO22, AO32 and AO33 inputs spread over 23 by
+14 um). Cell density is lowest there (45 to 53% of the core in 10 um
+columns from x = 70 to 100 um, against 78 to 81% at the lane buffers by
+the edges), so the crowding is in the wiring: the hub matches every
+retire event against every entry, and the lanes cross the middle to reach
+it and the egress ports. Padding each of the hub's 2,037 cells by one
+site on either side did not change the first pass (15,322 against 15,422
+violations at 80% of it).
+
+The ECO slice's detailed routing
+--------------------------------
+
+The ECO stage reroutes 220 nets of the routed slice around its 92 new
+cells (build/eco/reports/eco_touched_nets.txt). Its detailed routing in
+this build, four threads as ``ECO_JOBS`` sets: 1,663, 1,034, 988, 6, 1, 1
+and 0 violations, 57 minutes, of which the first four passes took 15.0,
+15.8, 13.2 and 12.0 minutes and the last three 16 seconds together. The
+first pass alone, run again on the same database with its report
+(1,818 markers; scripts/drc_summary.py), has its markers where the ECO
+works, between x = 10 and 80 um: 903 name a net that the ECO rerouted,
+and 471 are M1 spacing between the rails and clock nets of clock gates
+that the ECO did not touch (``clknet_0_u_tracker/g_entry[0].entry_clk``
+and the like). The time goes into the router's first passes, each of
+which visits the whole slice whatever its count, not into the count
+itself; the stage's own script holds no cause that a change there would
+remove, so the ECO revision stays as built.
+
+Rows in runs/runs.csv
+---------------------
+
+``hre_top-lane-trial-r10`` is the trial with the release 1.0 scripts,
+``-ordered`` the FIFOs ordered and spread in their boxes, ``-block`` the
+FIFOs moved as one block, ``-block60`` with hold repair leaving 60 ps and
+``-block60-grt40`` with setup repair at global routing to 40 ps as well
+(the scripts of commit a0f4b3d). Their stage figures are the stages' own
+reports. ``hre_redirect-lane-1`` is the redirect with its egress pins in
+lane order and the 10 ps hold margin, ``hre_redirect-lane-2`` the same
+with 16 ps and the 40% cap (a0f4b3d). ``hre_slice-lane-1`` and
+``hre_slice_eco-lane-1`` are the sign-off runs of the slice and the ECO
+slice in the build of a0f4b3d, which repeat release 1.0's figures (the
+slice and the ECO stage do not change).
