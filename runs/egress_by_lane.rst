@@ -140,7 +140,28 @@ the edges), so the crowding is in the wiring: the hub matches every
 retire event against every entry, and the lanes cross the middle to reach
 it and the egress ports. Padding each of the hub's 2,037 cells by one
 site on either side did not change the first pass (15,322 against 15,422
-violations at 80% of it).
+violations at 80% of it). Holding back 40% of M2 for pin access (0.40 in
+place of 0.15) left global routing with overflow after its 50 rounds, on
+the tree stage's database of the 16 ps build: the block's horizontal
+layers are full (M2, M4 and M6 at 70 to 73% after global routing with
+0.15, against 47% on M3 and 16% on M5), so its pin access can't be given
+more room on M2 without a larger outline, which the locked goal fixes, or
+less wiring through the middle, which is the retire hub's logic.
+
+The 16 ps build's detailed routing (eight threads) converges more slowly
+than the redirect's did before, with the 10 ps margin and the egress pins
+in the middle: 19,981, 10,169, 9,146, 3,503, 2,194, 1,544, 1,182,
+1,007, 793, 665, 569 and 525 violations in its first twelve passes
+(13.9, 24.1, 20.2, 17.0, 8.9, 6.5, 4.9, 4.8 minutes and about 10, 7, 7
+and 15 after), when it was stopped two and a half hours in, against
+16,019, 5,602, 5,106, 810, 273, 83, 33, 23, 23 and 0 in the first
+sign-off build of the partitions (six threads, 76 minutes,
+runs/signoff_partitions.rst).
+
+After nine passes of that build (the router's report of iteration 8),
+703 of its 793 markers lay between x = 80 and 100 um and y = 13.5 and
+24.3 um, every one on the retire hub's nets: the hub's core is the one
+place that the router does not clear.
 
 The ECO slice's detailed routing
 --------------------------------

@@ -23,6 +23,54 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 
 ## Status
 
+**Release 1.0 is commit 8d2939b, signed off in both revisions**
+(below). Release 1.1 is in progress and not signed off: its layout
+changes are in the scripts, judged on trial tops and partly built, and its
+clean `make signoff` has not run.
+
+Work towards release 1.1 (runs/egress_by_lane.rst):
+
+- The locked limits now hold each level's outline at RTL freeze as a
+  goal on `die_area_um2`, and the bench and reference model are locked
+  files; the project's own outline goals are dropped.
+- Egress by lane. The redirect's `egr<k>` pins leave its south edge in
+  lane order, each lane as near to the east part of slice *k*'s span as
+  the edge allows (flow/hre_redirect/pins.tcl, from `mesh_spans` in
+  flow/hre_top/outline.tcl); the top puts the `mesh_out<k>` ports in that
+  part and moves each egress FIFO there as one block, as global placement
+  arranged it, and the P and PR registers of all four slices into the
+  west part (flow/hre_top/pins.tcl, place.tcl). Hold repair at the top
+  leaves 60 ps of setup on the paths it buffers, and setup repair at
+  global routing works below 40 ps. On trial tops built from early views
+  the worst ready path at SS went from -1.9 to +43.7 ps after the tree
+  and reads +47.0 ps routed; the routed trial top has +46.9 ps of setup at
+  SS (release 1.0: -2.8 ps routed, before its ECO), with the ready ports'
+  wires 9 um long instead of up to 119 um. That top is not signed off.
+- The redirect's hold repair keeps the 16 ps margin of the other levels,
+  with its buffer cap at 40% of its cells: its lane entry registers take
+  the lane ports straight from their port buffers at a minimum input delay
+  of 0 (median hold slack -16.8 ps before repair), and its scan paths have
+  a median of 7.5 ps, so it needs 6,194 hold buffers against 4,549 at
+  10 ps. Its detailed routing converges much more slowly with them: in
+  the build of a0f4b3d it still had 525 violations after twelve passes
+  and two and a half hours (eight threads), and was stopped.
+- The first routing passes were read: the redirect's markers lie in the
+  middle third of the block, on the retire hub's select nets and the
+  lanes that cross there, where cell density is lowest, and after nine
+  passes 703 of 793 lie in the hub's core. Padding the hub's cells by a
+  site did not change the first pass, and more room for pin access on M2
+  left global routing with overflow. The ECO slice's time goes into the
+  router's first passes over the whole slice, not into its count of
+  violations. Neither cause is removed yet.
+- In the build of a0f4b3d the slice and the ECO slice sign off with
+  release 1.0's figures to the last digit (SIGNOFF PASS, +95.6 / +6.6 ps
+  and +42.3 / +6.7 ps, 92 cells).
+
+Release 1.0 is rebuilt from a clean checkout of commit 8d2939b with
+`make signoff` and `make release`. The locked limits changed after it (the
+outline goals and the locked bench above), so its sign-off now compares
+against a lock that its checkout does not hold.
+
 **Release 1.0 is commit 8d2939b, signed off in both revisions.** One
 uninterrupted `make signoff` on a fresh clone of 8d2939b with `build/`
 empty (runs/clean_build_8d2939b.rst, runs/make_signoff_8d2939b/; 5 hours
@@ -100,13 +148,12 @@ Each is a goal on `die_area_um2` in its level's sign-off configuration
 
 Open items that are known:
 
-- The top's setup at SS is thinnest on the paths from the `mesh_out`
-  ready inputs into the egress FIFOs' clock-gate enables (+10.6 ps at
-  sign-off, flat +14.4 ps, after the ECO's sizing; -4.5 ps before it in
-  the build of c8c14be). The redirect's egress pins of all four lanes lie
-  between x = 176 and 250 um, so the egresses sit there and the ready
-  ports of slices 0 and 3 stand up to 113 um away. The redirect's egress
-  pins in lane order would remove the cause; that rebuilds the redirect.
+- Release 1.0's top meets setup at SS by +10.6 ps only after its routed
+  ECO sized four drivers of egress clock-gate enables (-4.5 ps before it,
+  build of c8c14be), since the redirect's egress pins of all four lanes
+  lay between x = 176 and 250 um. The egress lanes in lane order and the
+  FIFOs at their ports (release 1.1's scripts) remove that cause on the
+  trial tops; the release 1.1 top itself is not built or signed off yet.
 - Flat hold at FF is +5.8 ps, on the redirect's own scan path; a
   partition's timing view carries each output's latest path only, so the
   top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
@@ -116,10 +163,11 @@ Open items that are known:
   routed figures were the same in the clean builds of c8c14be and 8d2939b,
   and its ECO made the same changes in both, since its ordered placement
   sorts by name.
-- The redirect's hold repair keeps 10 ps of margin where the slice keeps
-  16 ps, since 16 ps reached its buffer cap. The top's hold buffers on the
-  mesh input ports come from the ports' zero minimum input delay under full
-  derate (runs/top_findings.rst).
+- In release 1.0 the redirect's hold repair keeps 10 ps of margin where
+  the slice keeps 16 ps, since 16 ps reached its buffer cap; release 1.1's
+  scripts keep 16 ps with a 40% cap (above). The top's hold buffers on the
+  mesh input ports come from the ports' zero minimum input delay under
+  full derate (runs/top_findings.rst).
 - The ECO stage's detailed routing stopped on pins without an access point
   (DRT-1231) on nets that it did not touch. It now routes those nets anew
   from its first attempt (eco/access_pins.txt), which finished in one
@@ -171,7 +219,10 @@ top's flow, `make -j`), then the project's own checks (`make checks`,
 `make eco-checks`) and the hand-off views of both revisions (`make
 handoff`, under build/handoff/ and build/handoff/eco/). It takes about five
 and a half hours on 15 cores (5 hours 28 minutes for 8d2939b, whose top's
-ECO on the routed database adds about 40 minutes). `make release` then runs `signoff run
+ECO on the routed database adds about 40 minutes). With release 1.1's
+scripts the redirect's detailed routing alone ran for more than two and
+a half hours without finishing (runs/egress_by_lane.rst), so `make
+signoff` of the current commit is not known to finish in one session. `make release` then runs `signoff run
 --release` on all five configurations in that build (goals, the figures
 within 2% of the record that `make signoff` wrote, nothing open), each into
 build/signoff/<run>.release; about an hour.
@@ -181,7 +232,7 @@ build/signoff/<run>.release; about an hour.
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| tb/, model/ | top-level testbench and reference model; the rumur protocol models |
+| tb/, model/ | top-level testbench and reference model (locked files); the rumur protocol models |
 | constraints/ | SDC of each level, by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's own floorplan, power grid and placement stages |
 | signoff/ | sign-off configurations and the locked limits |
