@@ -163,6 +163,20 @@ After nine passes of that build (the router's report of iteration 8),
 24.3 um, every one on the retire hub's nets: the hub's core is the one
 place that the router does not clear.
 
+Two more trials ran on the same placement with the 10 ps margin and the
+30% cap (six threads each) and were stopped at the end of the session:
+
+- As built: 18,417, 9,875 and 8,680 violations in the first three
+  passes, against 19,981, 10,169 and 9,146 with 16 ps. The margin costs
+  about 5% in these passes; the later passes, where the 16 ps build
+  stalled, were not reached.
+- With a soft placement blockage of 35% density over the hub's core
+  (x 72 to 104 um, y 11 to 26 um): global placement moved the whole hub
+  west, to x 10 to 40 um, instead of spreading it, and the markers went
+  with it (2,103 of 7,933 after the second pass between x = 20 and
+  40 um, 320 left between 80 and 100 um). The first two passes gave
+  18,217 and 7,747 violations. The trial's scripts are not in the flow.
+
 The ECO slice's detailed routing
 --------------------------------
 
@@ -194,4 +208,17 @@ lane order and the 10 ps hold margin, ``hre_redirect-lane-2`` the same
 with 16 ps and the 40% cap (a0f4b3d). ``hre_slice-lane-1`` and
 ``hre_slice_eco-lane-1`` are the sign-off runs of the slice and the ECO
 slice in the build of a0f4b3d, which repeat release 1.0's figures (the
-slice and the ECO stage do not change).
+slice and the ECO stage do not change). ``hre_redirect-lane-3`` is the
+trial with the 10 ps margin on the same placement and
+``hre_redirect-lane-hub-blockage`` the one with the hub's blockage, both
+stopped; their DRC figure is the count after their last finished pass.
+
+Picture
+-------
+
+runs/hre_top_lane_trial_placed.png is the placed trial top with the FIFOs
+moved as one block (scripts/layout_picture.tcl and layout_picture.py on
+its placed database): the P and PR registers (yellow) in the west part of
+the south strip under each slice and the egress FIFOs (green) in the east
+part, beside their ports. Compare runs/hre_top_placed.png of release 1.0's
+top, where the four FIFOs sit together under the redirect.
