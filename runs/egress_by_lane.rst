@@ -166,10 +166,13 @@ place that the router does not clear.
 Two more trials ran on the same placement with the 10 ps margin and the
 30% cap (six threads each) and were stopped at the end of the session:
 
-- As built: 18,417, 9,875 and 8,680 violations in the first three
-  passes, against 19,981, 10,169 and 9,146 with 16 ps. The margin costs
-  about 5% in these passes; the later passes, where the 16 ps build
-  stalled, were not reached.
+- As built: 18,417, 9,875, 8,680 and 2,932 violations in the first four
+  passes, against 19,981, 10,169, 9,146 and 3,503 with 16 ps, and 2,256
+  at 80% of the fifth (2,194 after it with 16 ps). The margin costs 5 to
+  16% in these passes; the later passes, where the 16 ps build stalled,
+  were not reached. Both converge far more slowly than the first sign-off
+  build of the partitions did (810 after its fourth pass), so the hold
+  margin is not the main cause.
 - With a soft placement blockage of 35% density over the hub's core
   (x 72 to 104 um, y 11 to 26 um): global placement moved the whole hub
   west, to x 10 to 40 um, instead of spreading it, and the markers went

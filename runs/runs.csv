@@ -67,5 +67,5 @@ hre_redirect-lane-2,grt,168.1,0.0,10.1,0,-,2993.1
 hre_slice-lane-1,signoff,95.6,0.0,6.6,0,0,3922.5
 hre_slice_eco-lane-1,signoff,42.3,0.0,6.7,0,0,3933.3
 hre_redirect-lane-2,droute-stopped,-,-,-,0,525,2993.1
-hre_redirect-lane-3,droute-stopped,-,-,-,0,8680,2875.0
+hre_redirect-lane-3,droute-stopped,-,-,-,0,2932,2875.0
 hre_redirect-lane-hub-blockage,droute-stopped,-,-,-,0,7747,-

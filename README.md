@@ -51,9 +51,11 @@ Work towards release 1.1 (runs/egress_by_lane.rst):
   the lane ports straight from their port buffers at a minimum input delay
   of 0 (median hold slack -16.8 ps before repair), and its scan paths have
   a median of 7.5 ps, so it needs 6,194 hold buffers against 4,549 at
-  10 ps. Its detailed routing converges much more slowly with them: in
-  the build of a0f4b3d it still had 525 violations after twelve passes
-  and two and a half hours (eight threads), and was stopped.
+  10 ps. Its detailed routing converges slowly: in the build of a0f4b3d
+  it still had 525 violations after twelve passes and two and a half
+  hours (eight threads), and was stopped. A trial with 10 ps on the same
+  placement was 5 to 16% better over the first five passes, so the
+  margin is not the main cause.
 - The first routing passes were read: the redirect's markers lie in the
   middle third of the block, on the retire hub's select nets and the
   lanes that cross there, where cell density is lowest, and after nine
