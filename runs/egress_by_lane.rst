@@ -1,7 +1,7 @@
 Egress by lane, the redirect's hold margin and its routing
 ==========================================================
 
-Work towards release 1.1 on the review of release 1.0: the top's setup on
+Work towards release 1.1: the top's setup on
 the ``mesh_out`` ready inputs at its cause, the redirect's hold margin and
 the redirect's slow detailed routing. The slice does not change.
 
