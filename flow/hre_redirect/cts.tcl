@@ -8,10 +8,13 @@ set insertion_target 270.0
 # slack of 7.5 ps (the slice's 11.4 ps) and the entry registers of the
 # lane buffers, which capture the lane input ports straight from their
 # port buffers at the ports' minimum input delay of 0, a median of
-# -16.8 ps. At 10 ps the repair inserted 4,549 buffers, at 16 ps it
-# reached the cap of 30% of the cells (RSZ-0060); it needs
-# 6,194, so the cap here is 40%.
-set ::hold_buffer_percent 40
+# -16.8 ps. With BUFx2 alone the repair needed 6,258 buffers for 4,596
+# endpoints (40% of the cells), most endpoints two or more, and those
+# cells and their nets crowded the lanes' routing. The kit's delay cells
+# (HB1xp67 to HB4xp67, barred by the platform's dont-use list) are usable
+# for hold repair here: on the same tree stage it then inserted 3,485,
+# one an endpoint, and the default cap of 30% holds.
+set ::hold_delay_cells {*/HB*xp67_ASAP7_75t_L}
 set ::hold_margin 16
 
 # Compact leaves (flow/scripts/compact_leaves.tcl) on the nets that the

@@ -14,3 +14,5 @@ set ::grt_slew_margin 30
 
 # Hold margin as after the tree
 set ::hold_margin 16
+# Delay cells for hold repair, as after the tree
+set ::hold_delay_cells {*/HB*xp67_ASAP7_75t_L}

@@ -252,7 +252,7 @@ report_clock_skew
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100 -max_utilization $repair_utilization
-repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$repair_utilization + 5}]
+repair_hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$repair_utilization + 5}]
 detailed_placement
 check_placement -verbose
 global_connect

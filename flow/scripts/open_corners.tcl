@@ -34,6 +34,25 @@ proc clock_wire_rc {} {
   set_wire_rc -clock -layer M5
 }
 
+# Hold repair. A level may name delay cells of the kit (::hold_delay_cells,
+# a pattern of library cells; none unless the level sets it) that the
+# platform's dont-use list bars; they are usable here only, so that the
+# other repairs never buffer a load with them.
+proc repair_hold {args} {
+  set cells {}
+  if {[info exists ::hold_delay_cells] && $::hold_delay_cells ne {}} {
+    set cells [get_lib_cells $::hold_delay_cells]
+    if {![llength $cells]} {
+      error "hold repair: no library cell matches $::hold_delay_cells"
+    }
+    unset_dont_use $cells
+  }
+  repair_timing -hold {*}$args
+  if {[llength $cells]} {
+    set_dont_use $cells
+  }
+}
+
 # Timing figures of a stage at both corners, for the run table
 proc stage_report {stage} {
   global work

@@ -74,7 +74,7 @@ if {$step eq "global"} {
   }
   repair_design -slew_margin $::grt_slew_margin {*}$wire_options
   repair_timing -setup -setup_margin $::grt_setup_margin -repair_tns 100 -max_utilization $::grt_utilization
-  repair_timing -hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
+  repair_hold -hold_margin $::hold_margin -setup_margin $::hold_setup_margin -max_buffer_percent $::hold_buffer_percent -max_utilization [expr {$::grt_utilization + 3}]
   global_route -start_incremental
   detailed_placement {*}$::grt_placement_options
   global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
