@@ -14,13 +14,14 @@ SIM_MODELS := $(wildcard tb/models/*.v)
 -include flow/flow.mk
 include eco/eco.mk
 
-.PHONY: pictures help ci ci-flow ci-early ci-quads lock design bench mutants model sim lint
+.PHONY: pictures help ci ci-flow ci-early ci-quads lock design bench mutants model sim lint hub-equiv
 
 help:
 	@echo "make ci       checks run by continuous integration"
 	@echo "make sim      every bench run on the RTL with Verilator"
 	@echo "make model    protocol models (rumur)"
 	@echo "make lint     Verilator lint of the RTL"
+	@echo "make hub-equiv  the retire hub against the direct form of its rule, and on its bad input"
 
 # Function checks by signoff
 lock:
@@ -44,6 +45,7 @@ ci:
 	$(MAKE) -j4 ci-function-hre_top ci-function-hre_slice ci-function-hre_redirect ci-flow NUM_CORES=$(CI_JOBS)
 	$(MAKE) ci-early
 	$(MAKE) ci-quads
+	$(MAKE) hub-equiv
 
 # Two-quad benches: both mesh classes, the one-class mesh that must hang,
 # and the ECO revision's
@@ -128,3 +130,11 @@ lint:
 
 model:
 	$(MAKE) -C model/murphi model
+
+# The retire hub (its index decoded once into groups of eight entries)
+# proven equal to the direct form of its rule, which it replaced after the
+# router's reports of release 1.0; the bad input must fail
+hub-equiv:
+	scripts/checks/hub_equiv.sh rtl/hre_retire_hub.v build/checks/hub_equiv
+	scripts/checks/expect_fail.sh 'hub_equiv: FAIL, the hub differs' \
+	  scripts/checks/hub_equiv.sh tests/cases/checks/retire_hub_bad.v build/checks/hub_equiv_bad

@@ -50,3 +50,49 @@ falls on one, so the gate-level four-state run is the test that covers it.
 The first figures of the check's run on the old netlist come from a run
 whose log was not kept; the line above and the cycles are as it printed
 them.
+
+Retire hub: each event's index decoded once
+-------------------------------------------
+
+The redirect's detailed routing converged slowly in the rebuild for
+release 1.1 (hold margin 16 ps, egress pins in lane order): after twelve
+passes 525 violations were left. All 793 left after the ninth pass
+(report ``route_drc.rpt-8.rpt``, scripts/drc_summary.py) lay in x = 70 to
+110 um, and 24 of the 25 nets that they named most often were nets of the
+retire hub, ``u_retire_hub`` (the other was VSS). The hub matched every retire event
+against every tracker entry of every slice with a six-bit comparison
+(``event_idx == entry``) and a source comparison, so each entry's cone took
+the event's index bits straight from nets that fed every entry: the
+synthesized hub had 2,275 cells, 274 BUFx2 among them, 452 AO32 and 212
+AO33 with five and six inputs, and select nets of 28 to 34 loads spread
+over 23 by 14 um.
+
+The hub now decodes each event's index once (``rtl/hre_retire_hub.v``): the
+upper three bits with the event's valid and source select one group of
+eight entries of one slice (``group_hit``), the lower three bits one entry
+within every group (``low_hit``), and each entry ORs a two-input term per
+event. The function is the same, and ``make hub-equiv``
+(scripts/checks/hub_equiv.sh) proves it by temporal induction against the
+direct form of the rule (tests/cases/checks/retire_hub_direct.v, the hub as
+it was) at 34 entries a slice; its bad input, an entry matched against the
+index one above its own (tests/cases/checks/retire_hub_bad.v), fails it.
+Synthesized, the hub has 2,071 cells (125 BUFx2, 318 AO32, 20 AO33) and
+242.7 um2 against 255.3, and the redirect 13,266 cells against 13,470.
+
+=====================================  ==============================  ==========================
+Check                                  Before                          After
+=====================================  ==============================  ==========================
+make hub-equiv                         (no check)                      PASS at 34 entries; its bad
+                                                                       input fails
+bench, 11 runs                         pass                            pass (8.000 req/cycle,
+                                                                       latency 7)
+top coverage                           pass, 3 of 3                    pass, 3 of 3
+top mutants (default draw)             28 of 30, 18 of 20 control      28 of 30, 18 of 20 control,
+                                                                       the same four survivors
+=====================================  ==============================  ==========================
+
+The bench, coverage and mutant figures are from ``signoff run
+signoff/hre_top.toml --only design,bench,coverage,mutants`` on the changed
+RTL, and the redirect's bench from its own ``--only design,bench`` run.
+What the change gave the redirect's routing is in the run record
+(runs/egress_by_lane.rst, The redirect's detailed routing).
