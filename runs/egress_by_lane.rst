@@ -109,6 +109,35 @@ Two other ways were tried on the same database and not kept:
   only, so that they keep 10 ps and the register paths 16 ps: 4,902
   buffers, and the cap was reached.
 
+The cause of the count, then, is that each endpoint short of the margin
+took one to three BUFx2 (4,596 endpoints, 6,258 buffers when the repair
+was run again on the tree stage of the 16 ps build with its buffers taken
+out), and those cells and their nets sat in the lanes that the router
+found crowded. The kit has delay cells for this (HB1xp67 to HB4xp67),
+which the platform's dont-use list bars with every ``*xp*`` cell. The
+flow's hold repair (``repair_hold`` in flow/scripts/open_corners.tcl) now
+frees the cells that a level names in ``::hold_delay_cells`` for hold
+repair alone, so that no other repair drives a load with them; the
+redirect names the four. On the same tree stage the repair then inserted
+3,485 HB4xp67, one an endpoint, to the same 16 ps, and in the rebuild
+(commit da9846a) 3,457 after the tree, under the default cap of 30%:
+
+=============================  ===================  ===================
+hre_redirect, 16 ps margin     BUFx2 (a0f4b3d)      delay cells (da9846a)
+=============================  ===================  ===================
+Hold cells after the tree      6,194 (cap 40%)      3,457 (cap 30%)
+Cells after the tree           22,529               19,792
+Cell area after the tree       2,955.6 um2          2,856.9 um2
+Hold at FF, global routing     +10.1 ps             +14.3 ps
+Setup at SS, global routing    +168.1 ps            +63.0 ps
+=============================  ===================  ===================
+
+A delay cell is slower at SS than the buffers it replaces (112 ps for the
+HB4xp67 that the repair put on ``slc0_ret0_valid``'s port buffer), and the
+worst setup path at global routing became that input through the hub
+(+63.0 ps, against +168.1); the hub change below brought it back to
++111.1 ps. The slice and the top keep BUFx2.
+
 The redirect's detailed routing
 -------------------------------
 
@@ -179,6 +208,45 @@ Two more trials ran on the same placement with the 10 ps margin and the
   with it (2,103 of 7,933 after the second pass between x = 20 and
   40 um, 320 left between 80 and 100 um). The first two passes gave
   18,217 and 7,747 violations. The trial's scripts are not in the flow.
+
+The retire hub at the cause
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hub matched every retire event against every entry with a six-bit
+comparison, so each of its 136 entry cones took index bits from nets that
+fed every entry (2,275 cells synthesized, 452 AO32 and 212 AO33, select
+nets of 28 to 34 loads). Ways to leave the logic as it was and give its
+wiring more room were tried first, on the build with the delay cells
+(da9846a), each judged at placement or global routing:
+
+- Padding the hub's cells in placement (``set_placement_padding``, three
+  sites a side): global placement ignores it; the hub's cells came out
+  where they were without it (the same 5th, 50th and 95th percentiles of
+  their positions, to the nanometre).
+- Routability-driven placement with a lower congestion target (0.55 and
+  0.6, once with a density of 0.70): the placer's own estimate of the
+  block's congestion is 0.74, under its default target already, and it
+  inflated no cell in any of the runs, since the core has no room left
+  to give (minimum feasible density 0.59 at a target of 0.60).
+- Global-routing capacity held back over the hub's core (0.5 on M2 and
+  0.4 on M3 and M4, x 72 to 102 um, y 10 to 27 um): the first global
+  routing still had overflow after 21 rounds, and was stopped.
+- Each source slice's mask as a module of its own (a mask of 34 entries
+  matched against all twelve events, kept apart in synthesis so that
+  nothing is shared): 1,000 more cells; the masks of slices 0 and 1 went
+  west by themselves, those of slices 2 and 3 stayed in the middle, and
+  the first pass left 16,163 violations against 17,688. Moving each mask
+  beside its slice's free pins and placing the rest again around them
+  added 10% of wire (271.8 against 247.1 mm) through the middle, where
+  global routing then kept 5 overflows after its 50 rounds. Dropped.
+
+The hub now decodes each event's index once (commit 65e1e36,
+runs/rtl_changes.rst): the upper bits with the event's valid and source
+select a group of eight entries, the lower bits an entry in every group,
+and each entry ORs one two-input term an event. It has 2,071 cells (20
+AO33, 125 BUFx2 against 274), the redirect's setup at global routing went
+from +63.0 to +111.1 ps, and the function is proven equal (``make
+hub-equiv``).
 
 The ECO slice's detailed routing
 --------------------------------
