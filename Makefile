@@ -46,6 +46,7 @@ ci:
 	$(MAKE) ci-early
 	$(MAKE) ci-quads
 	$(MAKE) hub-equiv
+	$(MAKE) lint
 
 # Two-quad benches: both mesh classes, the one-class mesh that must hang,
 # and the ECO revision's
@@ -126,7 +127,7 @@ sim-quads-one-class: $(QUADS_BUILD)/sim_quads_one/Vhre_quads_tb
 	grep -q '^HANG at cycle' $(QUADS_BUILD)/sim_quads_one/run.log
 
 lint:
-	verilator --lint-only -Wall -Irtl -Wno-DECLFILENAME --top-module hre_top $(RTL) $(SIM_MODELS)
+	verilator --lint-only -Wall -Irtl -Wno-DECLFILENAME --top-module hre_top scripts/lint_waivers.vlt $(RTL) $(SIM_MODELS)
 
 model:
 	$(MAKE) -C model/murphi model
