@@ -46,24 +46,28 @@ Work towards release 1.1 (runs/egress_by_lane.rst):
   and reads +47.0 ps routed; the routed trial top has +46.9 ps of setup at
   SS (release 1.0: -2.8 ps routed, before its ECO), with the ready ports'
   wires 9 um long instead of up to 119 um. That top is not signed off.
-- The redirect's hold repair keeps the 16 ps margin of the other levels,
-  with its buffer cap at 40% of its cells: its lane entry registers take
-  the lane ports straight from their port buffers at a minimum input delay
-  of 0 (median hold slack -16.8 ps before repair), and its scan paths have
-  a median of 7.5 ps, so it needs 6,194 hold buffers against 4,549 at
-  10 ps. Its detailed routing converges slowly: in the build of a0f4b3d
-  it still had 525 violations after twelve passes and two and a half
-  hours (eight threads), and was stopped. A trial with 10 ps on the same
-  placement was 5 to 16% better over the first five passes, so the
-  margin is not the main cause.
-- The first routing passes were read: the redirect's markers lie in the
-  middle third of the block, on the retire hub's select nets and the
-  lanes that cross there, where cell density is lowest, and after nine
-  passes 703 of 793 lie in the hub's core. Padding the hub's cells by a
-  site did not change the first pass, and more room for pin access on M2
-  left global routing with overflow. The ECO slice's time goes into the
-  router's first passes over the whole slice, not into its count of
-  violations. Neither cause is removed yet.
+- The redirect's hold repair keeps the 16 ps margin of the other levels.
+  Its lane entry registers take the lane ports straight from their port
+  buffers at a minimum input delay of 0 (median hold slack -16.8 ps
+  before repair), and its scan paths have a median of 7.5 ps, so 4,596
+  endpoints need delay; with BUFx2 alone that took 6,194 buffers and a
+  40% cap. Hold repair may now use the kit's delay cells where a level
+  names them (`repair_hold`, flow/scripts/open_corners.tcl); the redirect
+  does, and needs 3,457 HB4xp67 under the default 30% cap (2,856.9 against
+  2,955.6 um2 after the tree). The slice and the top keep BUFx2.
+- The redirect's detailed routing: in the build of a0f4b3d it still had
+  525 violations after twelve passes and two and a half hours (eight
+  threads), and was stopped; all 793 left after nine passes lay in the
+  columns of the retire hub, on its nets. Padding the hub's cells,
+  routability-driven placement with a lower target, less global-routing
+  capacity over the hub and a mask module per source slice were tried
+  and dropped (runs/egress_by_lane.rst). The hub now decodes each event's
+  index once (RTL change of 65e1e36 with its reason and checks in
+  runs/rtl_changes.rst; `make hub-equiv` proves it equal to the rule as
+  written before): 2,071 cells against 2,275, setup at global routing
+  +111.1 against +63.0 ps. The ECO slice's time goes into the router's
+  first passes over the whole slice, not into its count of violations,
+  and its stage is unchanged.
 - In the build of a0f4b3d the slice and the ECO slice sign off with
   release 1.0's figures to the last digit (SIGNOFF PASS, +95.6 / +6.6 ps
   and +42.3 / +6.7 ps, 92 cells).
@@ -106,7 +110,11 @@ message classes of 2af49e3 (review case S3) with one fix from sign-off.
 The function checks pass on it: all eleven bench runs, the two-quad bench
 (which hangs on the RTL before the change), the message models (`make
 model`), coverage and mutants at the top. From now on an RTL change needs a
-reason from a report, a review or a failing test. The ECO revision's RTL is
+reason from a report, a review or a failing test. One change has been
+made since, for release 1.1: the retire hub's index decode (65e1e36), for
+the router's reports of the redirect (runs/rtl_changes.rst), with the same
+function, proven by `make hub-equiv`, and the same bench, coverage and
+mutant results. The ECO revision's RTL is
 the patch eco/rtl.patch on that RTL. The redirect does not change in the
 ECO revision, and its base sign-off stands for both.
 
