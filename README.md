@@ -217,7 +217,11 @@ The test command is `bash .ci/run`, which runs `make ci`:
   checks of the placed design against its floorplan and scan targets;
 - `signoff run --early` at every level;
 - the two-quad benches (`make ci-quads`): both mesh classes, the one-class
-  mesh that must hang, and the ECO revision with the skip bit clear and set.
+  mesh that must hang, and the ECO revision with the skip bit clear and set;
+- `make hub-equiv`: the retire hub proven equal to the direct form of its
+  rule (Yosys, temporal induction), and its bad input failing;
+- `make lint`: Verilator's lint of the RTL with every warning on, with the
+  one waiver in scripts/lint_waivers.vlt and its reason.
 
 `make sim` runs every bench run on the RTL with Verilator, `make sim-quads`
 the two-quad bench, `make eco-sim` the bench on the ECO revision's
