@@ -4,6 +4,13 @@ FLOW_LEVELS := hre_slice hre_redirect hre_top
 FLOW_PARTITIONS := hre_slice hre_redirect
 FLOW_BUILD ?= build/flow
 NUM_CORES ?= 8
+# Threads of a level's own stages: NUM_CORES unless FLOW_THREADS_<level>
+# is set. The redirect's detailed routing is the longest step of make
+# signoff and runs beside the slice's flow and the ECO stage (four
+# threads), so the redirect takes 10; each run's count is fixed, so that
+# it repeats.
+FLOW_THREADS_hre_redirect ?= 10
+flow_threads = $(or $(FLOW_THREADS_$(1)),$(NUM_CORES))
 
 # Yosys maps plain flops to DFFHQx4, which has no scan twin. The platform
 # overwrites DONT_USE_CELLS, so it is given on the command line.
@@ -28,7 +35,7 @@ flow_stage = cd $(CURDIR) && mkdir -p $(call flow_work,$(1))/logs && \
 	FLOW_LEVEL=$(1) FLOW_WORK=$(call flow_work,$(1)) FLOW_DIR=$(abspath flow) \
 	FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
 	FLOW_VARS=$(call flow_work,$(1))/orfs/objects/asap7/$(1)/base/vars.tcl \
-	openroad -no_init -no_splash -exit -threads $(NUM_CORES) \
+	openroad -no_init -no_splash -exit -threads $(call flow_threads,$(1)) \
 	-log $(call flow_work,$(1))/logs/$(or $(3),$(2)).log $(call flow_work,$(1))/logs/$(or $(3),$(2)).tcl
 
 # A level's synthesis inputs: the RTL that its design description lists,
