@@ -248,6 +248,24 @@ AO33, 125 BUFx2 against 274), the redirect's setup at global routing went
 from +63.0 to +111.1 ps, and the function is proven equal (``make
 hub-equiv``).
 
+A trial top on the rebuilt redirect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A top was built from the scripts of commit 65e1e36 on the redirect of
+that commit after its tree (its abstracts written from the tree stage,
+``ABSTRACT_STAGE=cts``, with its clock figure set to 262 ps, near the
+260.1 ps of the routed redirect of release 1.0) and on the slice's final
+views, six threads, from floorplan through detailed routing (5,389
+violations after the first pass, 0 after the sixth). Its stage reports
+(runs.csv rows ``hre_top-hub-decode-trial``): setup at SS +65.2 ps after
+the tree and at global routing, +89.6 ps routed with extracted
+parasitics; hold at FF +22.3, +23.4 and +11.8 ps. ``make egress-report``
+on the routed database (extracted): the ready paths of lanes 0 to 3 read
++98.5, +100.6, +91.0 and +92.3 ps, the headers from the redirect +574.3 ps
+or more, the ``mesh_in`` paths +189.5 ps or more, and each ready port's
+wire is 1.3 to 4.5 um long. Its hold ECO against the redirect's final
+views, its finishing and its sign-off are not part of this trial.
+
 The ECO slice's detailed routing
 --------------------------------
 

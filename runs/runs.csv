@@ -69,3 +69,11 @@ hre_slice_eco-lane-1,signoff,42.3,0.0,6.7,0,0,3933.3
 hre_redirect-lane-2,droute-stopped,-,-,-,0,525,2993.1
 hre_redirect-lane-3,droute-stopped,-,-,-,0,2932,2875.0
 hre_redirect-lane-hub-blockage,droute-stopped,-,-,-,0,7747,-
+hre_redirect-delay-cells-1,cts,110.2,0.0,14.4,-,-,2856.9
+hre_redirect-delay-cells-1,grt,63.0,0.0,14.3,0,-,2886.0
+hre_redirect-delay-cells-1,droute-stopped,-,-,-,0,1434,2886.0
+hre_redirect-hub-decode-1,cts,149.4,0.0,13.8,-,-,2859.3
+hre_redirect-hub-decode-1,grt,111.1,0.0,15.8,0,-,2891.4
+hre_top-hub-decode-trial,cts,65.2,0.0,22.3,-,-,43054.4
+hre_top-hub-decode-trial,grt,65.2,0.0,23.4,0,-,43236.0
+hre_top-hub-decode-trial,routed,89.6,0.0,11.8,0,0,43236.0
