@@ -248,6 +248,47 @@ AO33, 125 BUFx2 against 274), the redirect's setup at global routing went
 from +63.0 to +111.1 ps, and the function is proven equal (``make
 hub-equiv``).
 
+Detailed routing of the rebuilt redirect (``make`` of commit 65e1e36 in a
+build of its own, six threads while a trial top and the function checks
+ran beside it), against the build of a0f4b3d (BUFx2 hold buffers, the
+hub as before, eight threads) and the build with the delay cells alone
+(da9846a, eight threads, stopped in its sixth pass). Counts are the
+router's ``Number of violations`` after each pass; times are elapsed
+minutes of each pass:
+
+==========  ================  ===============  ==========================
+Pass        a0f4b3d           da9846a          65e1e36 (delay cells and
+            (BUFx2, hub)      (delay cells)    the hub's index decode)
+==========  ================  ===============  ==========================
+0           22,215 (13.9)     19,616 (14.5)    19,864 (18.3)
+1           10,409 (24.2)     9,437 (25.3)     8,006 (28.9)
+2           9,392 (20.2)      8,485 (22.7)     7,383 (29.7)
+3           3,517 (17.0)      2,821 (19.4)     1,429 (25.3)
+4           2,194 (8.9)       1,787 (9.7)      525 (10.5)
+5           1,544 (6.5)       1,434 (7.1)      278 (4.9)
+6 to 11     1,182 to 525      stopped          128, 95, 84, 82, 17, 17
+                                               (2.3 to 7.3 each)
+12          stopped                            0 (22.4)
+Total       2.5 h, not done   stopped          2 h 48 min, 13.8 CPU hours
+==========  ================  ===============  ==========================
+
+The delay cells cut the count by 10 to 20% a pass, and the hub's decode
+by half again from pass 3 on. Of the 525 violations after pass 4
+(``route_drc.rpt-4.rpt``) 395 lay in x = 70 to 100 um, and 8 of the 15
+nets named most often were still the hub's. The router's first
+four passes, over the whole block, take most of the time: the block is
+still harder to route than in the first sign-off build of the partitions
+(16,019, 5,602, 5,106 and 810 after its first four passes, 76 minutes at
+six threads), whose egress pins all lay together (x = 176 to 250 um of
+the top). The
+egress lanes in lane order spread the egress ports' logic along the
+block (``g_egress[0]`` to ``[3]`` at a median x of 41.5, 67.9, 107.9 and
+117.4 um), and each gathers the candidates of all eight lanes, so more
+wiring runs along the block's horizontal layers (M2, M4 and M6 at 68 to
+73% after global routing). make signoff gives the redirect's stages ten
+threads (``FLOW_THREADS_hre_redirect`` in flow/flow.mk), since they are
+its longest step.
+
 A trial top on the rebuilt redirect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

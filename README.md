@@ -65,9 +65,20 @@ Work towards release 1.1 (runs/egress_by_lane.rst):
   index once (RTL change of 65e1e36 with its reason and checks in
   runs/rtl_changes.rst; `make hub-equiv` proves it equal to the rule as
   written before): 2,071 cells against 2,275, setup at global routing
-  +111.1 against +63.0 ps. The ECO slice's time goes into the router's
-  first passes over the whole slice, not into its count of violations,
-  and its stage is unchanged.
+  +111.1 against +63.0 ps. With the delay cells and the hub's decode the
+  redirect's detailed routing reached 0 violations after 13 passes, in
+  2 hours 48 minutes at six threads beside other runs (1,429 after the
+  fourth pass, against 3,517 in the build of a0f4b3d). It is still
+  slower than in release 1.0's first partition build (76 minutes), since
+  the egress lanes in lane order spread the egress ports' logic along the
+  block; make signoff now gives the redirect ten threads
+  (`FLOW_THREADS_hre_redirect`). The ECO slice's time goes into the
+  router's first passes over the whole slice, not into its count of
+  violations, and its stage is unchanged.
+- A trial top on the rebuilt redirect's early views (after its tree)
+  and the slice's final views routed clean with +89.6 ps of setup at SS
+  and +11.8 ps of hold at FF (its own stage report), its ready paths at
+  +91.0 to +100.6 ps and each ready port's wire 1.3 to 4.5 um long.
 - In the build of a0f4b3d the slice and the ECO slice sign off with
   release 1.0's figures to the last digit (SIGNOFF PASS, +95.6 / +6.6 ps
   and +42.3 / +6.7 ps, 92 cells).
@@ -234,9 +245,10 @@ top's flow, `make -j`), then the project's own checks (`make checks`,
 handoff`, under build/handoff/ and build/handoff/eco/). It takes about five
 and a half hours on 15 cores (5 hours 28 minutes for 8d2939b, whose top's
 ECO on the routed database adds about 40 minutes). With release 1.1's
-scripts the redirect's detailed routing alone ran for more than two and
-a half hours without finishing (runs/egress_by_lane.rst), so `make
-signoff` of the current commit is not known to finish in one session. `make release` then runs `signoff run
+scripts the redirect's detailed routing took 2 hours 48 minutes at six
+threads beside other runs in the build of 65e1e36 (runs/egress_by_lane.rst),
+and make signoff gives it ten threads; how long `make signoff` of the
+current commit takes is not yet measured. `make release` then runs `signoff run
 --release` on all five configurations in that build (goals, the figures
 within 2% of the record that `make signoff` wrote, nothing open), each into
 build/signoff/<run>.release; about an hour.
