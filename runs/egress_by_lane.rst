@@ -289,6 +289,45 @@ wiring runs along the block's horizontal layers (M2, M4 and M6 at 68 to
 threads (``FLOW_THREADS_hre_redirect`` in flow/flow.mk), since they are
 its longest step.
 
+Sign-off of the rebuilt redirect
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/hre_redirect.toml`` on that build (``make
+build/signoff/hre_redirect.verdict`` with ``FLOW_BUILD`` at the build's
+folder) gave **SIGNOFF FAIL**: 26 checks pass and ``electrical`` fails on
+slew. 49 pins at SS (46 at TT and FF) exceed the 320 ps limit, worst
+375.7 ps, all on one net of egress port 2: ``g_egress[2].u_port/net2427``,
+a BUFx5 (``place2427``, from repair at placement) driving 71 AO22 inputs
+over x = 95.7 to 115.7 um with the port's grant bit ``egress_grant[18]``.
+On placement parasitics that pin reads 152.0 ps and the repair at global
+routing (slew margin 30%) left the net alone; routed and extracted it
+reads 375.7 ps. The block has 113 nets of more than 40 loads and this is
+the only one over the limit. Not yet fixed: a routed-stage repair of slew
+on extracted parasitics with incremental routing, or a fanout bound on
+the redirect's repair, needs a rebuild of the redirect to judge it.
+
+The other figures of that run against release 1.0's redirect (make
+signoff of 8d2939b):
+
+==========================  ===================  ===================
+hre_redirect                release 1.0          65e1e36 (this build)
+==========================  ===================  ===================
+Verdict                     SIGNOFF PASS         SIGNOFF FAIL (slew)
+Setup at SS                 +107.7 ps            +113.6 ps
+Hold at FF                  +5.8 ps              +12.9 ps
+Cells synthesized           13,470               13,266
+Cell area                   2,831.1 um2          2,876.4 um2
+Die                         4,909.2 um2          4,896.4 um2
+Power                       3.97 mW              4.07 mW
+Wire length                 202,054 um           209,913 um
+==========================  ===================  ===================
+
+The outline follows the scan netlist's cell area at 50% of the core
+(flow/hre_redirect/floorplan.tcl), so the smaller hub gave a die 0.43 um
+narrower (164.86 by 29.70 um), inside the locked goal of at most
+4,909.5 um2. This run's figures were not kept in runs/signoff.csv, which
+holds the record of release 1.0's make signoff.
+
 A trial top on the rebuilt redirect
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -304,8 +343,17 @@ parasitics; hold at FF +22.3, +23.4 and +11.8 ps. ``make egress-report``
 on the routed database (extracted): the ready paths of lanes 0 to 3 read
 +98.5, +100.6, +91.0 and +92.3 ps, the headers from the redirect +574.3 ps
 or more, the ``mesh_in`` paths +189.5 ps or more, and each ready port's
-wire is 1.3 to 4.5 um long. Its hold ECO against the redirect's final
-views, its finishing and its sign-off are not part of this trial.
+wire is 1.3 to 4.5 um long.
+
+Its routed ECO (``ROUTE_STEP=hold_eco``) then ran against the rebuilt
+redirect's final views and netlist (the routed redirect of 65e1e36 above)
+and the slice's, with flat timing over every level: flat setup at SS
++62.18 ps, no endpoint under 20 ps, so no driver was sized; flat hold at
+FF +6.65 ps, on a scan input inside each slice
+(``u_delivery0/g_entry[3].data[48]``, the slice's own +6.6 ps of
+release 1.0), 12 endpoints under 10 ps, all inside the slices, so no
+buffer was added. The redirect no longer holds the worst flat hold
+(release 1.0: +5.8 ps on its scan path).
 
 The ECO slice's detailed routing
 --------------------------------

@@ -174,7 +174,10 @@ Open items that are known:
   build of c8c14be), since the redirect's egress pins of all four lanes
   lay between x = 176 and 250 um. The egress lanes in lane order and the
   FIFOs at their ports (release 1.1's scripts) remove that cause on the
-  trial tops; the release 1.1 top itself is not built or signed off yet.
+  trial tops: the last one, on the rebuilt redirect, needed no sizing in
+  its routed ECO (flat setup at SS +62.18 ps, flat hold at FF +6.65 ps
+  inside the slices). The release 1.1 top itself is not built by make or
+  signed off yet.
 - Flat hold at FF is +5.8 ps, on the redirect's own scan path; a
   partition's timing view carries each output's latest path only, so the
   top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
@@ -186,9 +189,22 @@ Open items that are known:
   sorts by name.
 - In release 1.0 the redirect's hold repair keeps 10 ps of margin where
   the slice keeps 16 ps, since 16 ps reached its buffer cap; release 1.1's
-  scripts keep 16 ps with a 40% cap (above). The top's hold buffers on the
-  mesh input ports come from the ports' zero minimum input delay under
-  full derate (runs/top_findings.rst).
+  scripts keep 16 ps with the kit's delay cells under the default cap
+  (above). The top's hold buffers on the mesh input ports come from the
+  ports' zero minimum input delay under full derate
+  (runs/top_findings.rst).
+- **The redirect of release 1.1's scripts fails sign-off on slew** in
+  the one build made so far (65e1e36; runs/egress_by_lane.rst, Sign-off
+  of the rebuilt redirect): 49 pins of one net of egress port 2, a BUFx5
+  driving 71 inputs, at up to 375.7 ps against 320 ps, where placement
+  parasitics read 152 ps and the repair at global routing left it. Every
+  other check passes (setup +113.6 ps, hold +12.9 ps). The fix (repair of
+  slew on the routed, extracted wiring, or a fanout bound on the
+  redirect's repair) is not written yet and needs a rebuild of the
+  redirect to judge.
+- The redirect's outline follows its scan netlist's cell area, so the
+  hub change made it 0.43 um narrower (4,896.4 um2, inside the locked
+  goal of at most 4,909.5 um2), and the top's outline follows from it.
 - The ECO stage's detailed routing stopped on pins without an access point
   (DRT-1231) on nets that it did not touch. It now routes those nets anew
   from its first attempt (eco/access_pins.txt), which finished in one
