@@ -25,8 +25,13 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 
 **Release 1.0 is commit 8d2939b, signed off in both revisions**
 (below). Release 1.1 is in progress and not signed off: its layout
-changes are in the scripts, judged on trial tops and partly built, and its
-clean `make signoff` has not run.
+changes are in the scripts and judged on trial tops; its redirect has been
+built once (65e1e36) and fails sign-off on the slew of one net (below),
+and its clean `make signoff` has not run. What remains for it: the
+redirect's slew fix and a rebuild to judge it, then one `make signoff` on
+a fresh clone (both revisions, make's exit status to a file), `make
+release`, `make handoff`, and the tables of targets and of release 1.0
+against 1.1 from that run.
 
 Work towards release 1.1 (runs/egress_by_lane.rst):
 
