@@ -353,7 +353,16 @@ FF +6.65 ps, on a scan input inside each slice
 (``u_delivery0/g_entry[3].data[48]``, the slice's own +6.6 ps of
 release 1.0), 12 endpoints under 10 ps, all inside the slices, so no
 buffer was added. The redirect no longer holds the worst flat hold
-(release 1.0: +5.8 ps on its scan path).
+(release 1.0: +5.8 ps on its scan path). The routed redirect's own clock
+figure came out at 273.8 ps, 11.8 ps later than the trial assumed.
+
+The ECO's detailed routing, which reroutes the routed top against the
+views it is given, found 369 violations in its first pass: the top had
+been routed against the redirect's early abstract, whose obstructions
+differ from those of the final one. That is a property of the trial's
+order, not of the flow (make routes the top against the final views
+from the start), and the trial stops there: its finishing and sign-off
+were not run.
 
 The ECO slice's detailed routing
 --------------------------------
