@@ -356,13 +356,13 @@ buffer was added. The redirect no longer holds the worst flat hold
 (release 1.0: +5.8 ps on its scan path). The routed redirect's own clock
 figure came out at 273.8 ps, 11.8 ps later than the trial assumed.
 
-The ECO's detailed routing, which reroutes the routed top against the
-views it is given, found 369 violations in its first pass: the top had
-been routed against the redirect's early abstract, whose obstructions
-differ from those of the final one. That is a property of the trial's
-order, not of the flow (make routes the top against the final views
-from the start), and the trial stops there: its finishing and sign-off
-were not run.
+The ECO's detailed routing found 369 violations in its first pass,
+although the ECO changed nothing. The one input that changed is the
+redirect's abstract: the top had been routed against the early one, and
+the final one's obstructions differ, which is the likely cause; where
+the markers lie was not read. make routes the top against the final
+views from the start, so this belongs to the trial's order, and the
+trial stops there: its finishing and sign-off were not run.
 
 The ECO slice's detailed routing
 --------------------------------
