@@ -302,9 +302,19 @@ over x = 95.7 to 115.7 um with the port's grant bit ``egress_grant[18]``.
 On placement parasitics that pin reads 152.0 ps and the repair at global
 routing (slew margin 30%) left the net alone; routed and extracted it
 reads 375.7 ps. The block has 113 nets of more than 40 loads and this is
-the only one over the limit. Not yet fixed: a routed-stage repair of slew
-on extracted parasitics with incremental routing, or a fanout bound on
-the redirect's repair, needs a rebuild of the redirect to judge it.
+the only one over the limit.
+
+A repair on the routed database was tried and is not in the flow. On the
+routed redirect of this build, ``repair_design -slew_margin 10`` against
+the extracted wiring found 6 nets over its bound and buffered them, and
+12 nets lost their wires for incremental routing. Extracting in the same
+session as the routing that follows drops the router's patches from the
+database: the first try's detailed routing rose past 776,000 violations
+and was stopped. With the extraction in a session of its own (its SPEF
+read back), the first pass still left 1,715 violations at 90% for the 12
+nets, and the run was stopped unfinished at the end of the session. A
+fanout bound on the redirect's repair before routing, or a repair whose
+rerouting is confined to the touched nets, are the next things to judge.
 
 The other figures of that run against release 1.0's redirect (make
 signoff of 8d2939b):

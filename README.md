@@ -203,10 +203,11 @@ Open items that are known:
   of the rebuilt redirect): 49 pins of one net of egress port 2, a BUFx5
   driving 71 inputs, at up to 375.7 ps against 320 ps, where placement
   parasitics read 152 ps and the repair at global routing left it. Every
-  other check passes (setup +113.6 ps, hold +12.9 ps). The fix (repair of
-  slew on the routed, extracted wiring, or a fanout bound on the
-  redirect's repair) is not written yet and needs a rebuild of the
-  redirect to judge.
+  other check passes (setup +113.6 ps, hold +12.9 ps). A repair on the
+  routed, extracted wiring buffered the net but its incremental routing
+  did not settle (1,715 violations in its first pass for 12 nets) and is
+  not in the flow; a fanout bound on the redirect's repair before
+  routing is the next thing to judge, with a rebuild of the redirect.
 - The redirect's outline follows its scan netlist's cell area, so the
   hub change made it 0.43 um narrower (4,896.4 um2, inside the locked
   goal of at most 4,909.5 um2), and the top's outline follows from it.
