@@ -419,3 +419,7 @@ its placed database): the P and PR registers (yellow) in the west part of
 the south strip under each slice and the egress FIFOs (green) in the east
 part, beside their ports. Compare runs/hre_top_placed.png of release 1.0's
 top, where the four FIFOs sit together under the redirect.
+
+runs/hre_redirect_routed_1_1.png is the routed redirect of the build of
+65e1e36 (scripts/gds_picture.py on its GDS; it fails sign-off on slew,
+above): M6 (magenta) carries most of the wiring along the block.
