@@ -16,3 +16,13 @@ set ::grt_slew_margin 30
 set ::hold_margin 16
 # Delay cells for hold repair, as after the tree
 set ::hold_delay_cells {*/HB*xp67_ASAP7_75t_L}
+
+# Fanout bound for the repair at global routing. In the build of 65e1e36
+# the placement's buffer of one egress grant input (BUFx5) drove 71 AO22
+# inputs over 20 um; its slew was 152 ps on the placement's estimate and
+# passed the repair's 30% margin at global routing, but reached 375.7 ps
+# routed at SS (limit 320 ps) on all 71 pins, since the router spread the
+# net's tree over the crowded egress columns. No other net of that build
+# missed, but 113 nets drove more than 40 loads. With at most 32 loads a
+# net, repair splits such trees before detailed routing.
+set_max_fanout 32 [current_design]
