@@ -3,6 +3,11 @@
 // later; the core side issues it on the configuration bus, holds the read
 // data and raises ack. The held registers have no reset on purpose, so a
 // reset of one side never changes data that the other side may be sampling.
+// For the same reason the core side's request synchronizer and acknowledge
+// are outside the core reset: an acknowledge that the ring side may have
+// seen stays up until the request falls, so a core reset alone never lets
+// the core side perform the access again and rewrite held_rdata while the
+// ring node may load it.
 module hre_cfg_crossing (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
@@ -82,10 +87,12 @@ module hre_cfg_crossing (
         end
     end
 
-    // Core side: issue, read data, acknowledge
+    // Core side: issue, read data, acknowledge. The request synchronizer
+    // follows req through a core reset (see above); the ring reset clears
+    // req itself.
     hre_sync u_req_sync (
         .clk      (core_clk),
-        .rst_n    (core_rst_n),
+        .rst_n    (1'b1),
         .async_in (req),
         .sync_out (req_sync)
     );
@@ -119,13 +126,19 @@ module hre_cfg_crossing (
     end
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n)
             busy <= 1'b0;
-            ack  <= 1'b0;
-        end else begin
+        else
             busy <= (busy & ~rsp_valid) | issue;
-            ack  <= (ack & req_sync) | capture;
-        end
+    end
+
+    // The acknowledge has no reset: it rises only with a capture of the read
+    // data and falls only once the synchronized request has fallen. During a
+    // core reset busy is clear, so no capture can raise it; at power-up the
+    // ring reset clears req, and the acknowledge falls within three core_clk
+    // edges, long before the ring reset ends.
+    always @(posedge core_clk) begin
+        ack <= (ack & req_sync) | capture;
     end
 
 endmodule
