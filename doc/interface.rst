@@ -396,7 +396,9 @@ Case                       Behaviour
                            access being crossed is performed once or not at all
 ``ring_rst_n`` released    two ``ring_clk`` edges later the ring node runs
 core reset alone           the ring keeps its flits; an access waiting for the
-                           core is performed after the core reset ends
+                           core is performed after the core reset ends, and one
+                           whose read data the core had captured completes with
+                           that data and is not performed again
 ring reset alone           the core keeps running traffic; registers keep their
                            values
 both together              both domains start clean

@@ -642,7 +642,9 @@ reset, because ASAP7's scan flops have no asynchronous reset. Payload
 registers that are read only together with a valid flag (buffer and FIFO
 entries, lane and output registers) have none. Nor do the held address and
 data registers of the configuration crossing, so that a reset of one side
-never changes data that the other side may be sampling.
+never changes data that the other side may be sampling. For the same reason
+the crossing's acknowledge and the core side's synchronizer of its request
+are outside the core reset (Configuration crossing).
 
 Inside the quad every partition leaves reset at the same edge, and every
 valid and credit that crosses a partition edge comes from a flop that the
@@ -677,9 +679,22 @@ would perform an access with an unreset address and data. Since
 clear by the time the gate opens.
 
 A ring reset alone during an access drops the request: the access is then
-performed once with its full data, or not at all. A core reset alone clears
-the acknowledge; the ring side still holds the request, so the core side
-performs the access once more after its reset ends.
+performed once with its full data, or not at all. The held address and data
+change only when the ring node starts an access, never during its reset, and
+the core side samples them only when it issues an access on the synchronized
+request. Since ``ring_rst_n`` lasts at least 3 ``ring_clk`` cycles, the core
+side has seen the request fall long before the next access can start.
+
+A core reset alone leaves the acknowledge and the core side's request
+synchronizer running. If the core side had captured the read data before
+the reset, the acknowledge stays high until the request falls, so the ring
+node takes the value from before the reset and the access is not performed
+again. An access that had not yet been captured is performed once more after
+the reset ends, and a read then returns the reset value. Either way the held
+read data do not change between the ring side's first sample of the
+acknowledge and the fall of the request. At power-up the acknowledge is
+unknown until the ring reset has cleared the request, and it falls three
+``core_clk`` edges later, long before the ring reset ends.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~

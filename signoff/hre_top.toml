@@ -53,7 +53,7 @@ reason = "the ring side's access, held from before the request rises until the a
 [[crossing]]
 scheme = "qualified"
 from = ["u_crossing.held_rdata"]
-reason = "read data held by the core side before it raises the acknowledge, read by the ring node only with the synchronized acknowledge"
+reason = "read data held by the core side before it raises the acknowledge, read by the ring node only with the synchronized acknowledge; the acknowledge and the core side's request synchronizer are outside the core reset, so the data are not written again until the request has fallen"
 
 [[crossing]]
 scheme = "reset"
