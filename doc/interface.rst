@@ -37,7 +37,9 @@ Port             Dir  Width  Description
 ``core_rst_n``   in   1      core domain reset, asserted low, asynchronous
 ``ring_rst_n``   in   1      ring domain reset, asserted low, asynchronous
 ``scan_en``      in   1      scan shift enable
-``test_mode``    in   1      test mode (clock gates open, scan)
+``test_mode``    in   1      test mode (clock gates open, scan), held low in
+                             function; with ``test_mode`` or ``scan_en`` high
+                             only scan shift and capture are defined
 ``scan_in``      in   23     scan chain inputs
 ``scan_out``     out  23     scan chain outputs
 ===============  ===  =====  ==================================================
@@ -146,26 +148,31 @@ redirect and unit 5 the top. Bits not listed read zero and ignore writes.
 Slice (unit 0 to 3)
 ~~~~~~~~~~~~~~~~~~~
 
-=========  ===========  ====  ==========================================================
-Address    Name         Acc.  Fields
-=========  ===========  ====  ==========================================================
-0x00       ``CTRL``     RW    bit 0 ``ENABLE``: intake ports may accept requests;
-                              bit 1 ``SKIP_SAME_HOME``: stored and read back, no
-                              effect in the base revision; in the ECO revision
-                              same-home requests skip, and a write that would
-                              change the bit during a transition is refused
-                              (section Same-home skip, ECO revision)
-0x01       ``HOME_ID``  RW    bits 6:0: this slice's home (quad in 6:2, slice in 1:0)
-0x02       ``STATUS``   R/W1C bit 0 map clear busy (R); bit 1 walk busy (R); bit 2 epoch
-                              of the last finished walk (R); bit 3 ``DONE_ERR``
-                              (sticky, write 1 to clear)
-0x10+2b    ``HASH0_LO`` RW    matrix 0, row *b* (0 to 6), line address bits 31:0
-0x11+2b    ``HASH0_HI`` RW    matrix 0, row *b*, bits 7:0 = line address bits 39:32
-0x20+2b    ``HASH1_LO`` RW    matrix 1, row *b*, line address bits 31:0
-0x21+2b    ``HASH1_HI`` RW    matrix 1, row *b*, bits 7:0 = line address bits 39:32
-0x30       ``ROUTE_LO`` RW    route table, 2 bits per quad: bits 2q+1:2q for quad q, 0-15
-0x31       ``ROUTE_HI`` RW    the same for quads 16 to 31
-=========  ===========  ====  ==========================================================
+=========  ============  =====  ==========================================================
+Address    Name          Acc.   Fields
+=========  ============  =====  ==========================================================
+0x00       ``CTRL``      RW     bit 0 ``ENABLE``: intake ports may accept requests.
+                                Clearing it closes the slice's intake ports;
+                                requests already taken by ``tag<i>_req`` are
+                                delivered, those taken by ``mesh_in<i>`` and
+                                ``mesh_redirect<i>``, up to six from each, stay in
+                                the quad until ``ENABLE`` is set again;
+                                bit 1 ``SKIP_SAME_HOME``: stored and read back, no
+                                effect in the base revision; in the ECO revision
+                                same-home requests skip, and a write that would
+                                change the bit during a transition is refused
+                                (section Same-home skip, ECO revision)
+0x01       ``HOME_ID``   RW     bits 6:0: this slice's home (quad in 6:2, slice in 1:0)
+0x02       ``STATUS``    R/W1C  bit 0 map clear busy (R); bit 1 walk busy (R); bit 2 epoch
+                                of the last finished walk (R); bit 3 ``DONE_ERR``
+                                (sticky, write 1 to clear)
+0x10+2b    ``HASH0_LO``  RW     matrix 0, row *b* (0 to 6), line address bits 31:0
+0x11+2b    ``HASH0_HI``  RW     matrix 0, row *b*, bits 7:0 = line address bits 39:32
+0x20+2b    ``HASH1_LO``  RW     matrix 1, row *b*, line address bits 31:0
+0x21+2b    ``HASH1_HI``  RW     matrix 1, row *b*, bits 7:0 = line address bits 39:32
+0x30       ``ROUTE_LO``  RW     route table, 2 bits per quad: bits 2q+1:2q for quad q, 0-15
+0x31       ``ROUTE_HI``  RW     the same for quads 16 to 31
+=========  ============  =====  ==========================================================
 
 All slice registers reset to zero. A matrix or the route table may be written
 at any time; a request that is in the quad while it changes may be hashed
@@ -184,16 +191,17 @@ Address    Name          Acc.  Fields
 Top (unit 5)
 ~~~~~~~~~~~~
 
-=========  ==============  =====  ====================================================
-Address    Name            Acc.   Fields
-=========  ==============  =====  ====================================================
-0x00       ``SEQ_CTRL``    W      bit 0 ``START``: start a transition into the other
-                                  epoch
-0x01       ``SEQ_STATUS``  R/W1C  bit 0 transition active (R); bit 1 current epoch
-                                  (R); bit 2 ``START_ERR`` (sticky, write 1 to
-                                  clear); bit 3 ``COMPLETE``: the last transition has
-                                  ended (R, cleared by the next accepted ``START``)
-=========  ==============  =====  ====================================================
+=========  ==============  ===============  ==============================================
+Address    Name            Acc.             Fields
+=========  ==============  ===============  ==============================================
+0x00       ``SEQ_CTRL``    W (reads zero)   bit 0 ``START``: start a transition into the
+                                            other epoch
+0x01       ``SEQ_STATUS``  R/W1C            bit 0 transition active (R); bit 1 current
+                                            epoch (R); bit 2 ``START_ERR`` (sticky, write
+                                            1 to clear); bit 3 ``COMPLETE``: the last
+                                            transition has ended (R, cleared by the next
+                                            accepted ``START``)
+=========  ==============  ===============  ==============================================
 
 After reset the current epoch is 0, no transition runs and ``COMPLETE`` is 0.
 
@@ -315,10 +323,12 @@ as follows.
 
 So a walker that asks for a bank that a port wants in every cycle takes it in
 the 16th cycle, and the port keeps the bank for 15 cycles after the walker
-starts to ask. The walker asks at the earliest in the cycle after the
-``tag<i>_done`` handshake. With every ``ready`` high and nothing else in the
-quad, such a port's requests therefore leave in every cycle from 5 to 19
-cycles after the done, and the first cycle that the walker takes shows as a
+starts to ask. The walker registers the completion before its
+read-modify-write asks for the bank, so it asks at the earliest in the second
+cycle after the ``tag<i>_done`` handshake and, against such a port, takes
+the bank in the 17th cycle after it. With every ``ready`` high and nothing else in the quad,
+the port's requests therefore leave in every cycle up to 21 cycles after the
+done, and the cycle that the walker takes shows 22 cycles after the done as a
 cycle in which none leaves.
 
 Walk and rehome
@@ -396,9 +406,11 @@ Case                       Behaviour
                            access being crossed is performed once or not at all
 ``ring_rst_n`` released    two ``ring_clk`` edges later the ring node runs
 core reset alone           the ring keeps its flits; an access waiting for the
-                           core is performed after the core reset ends, and one
-                           whose read data the core had captured completes with
-                           that data and is not performed again
+                           core is performed after the core reset ends (a
+                           ``START`` is then refused with ``START_ERR``, see the
+                           specification, section Epochs and transitions), and
+                           one whose read data the core had captured completes
+                           with that data and is not performed again
 ring reset alone           the core keeps running traffic; registers keep their
                            values
 both together              both domains start clean

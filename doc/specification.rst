@@ -68,6 +68,10 @@ the last one, and it would be taken for a current-epoch request after the
 flip. The quad is counted empty of epoch bit *e* when the slices' intake
 counters, the redirect's drain counter and the top's mesh ingress counter
 for *e* have all read zero for four consecutive cycles (see Drain counting).
+After a core reset the four cycles are counted from the first cycle in which
+the core logic runs, so a ``START`` performed in its first five cycles (a
+``START`` that was still waiting in the configuration crossing during the
+reset always is) is refused with ``START_ERR``.
 The quad sees only its own requests, so firmware must also know that no other
 quad and no mesh link still holds a request with that epoch bit before it
 writes ``START`` anywhere.
@@ -425,8 +429,11 @@ D and E carry the source slice and tracker index of each request. At each
 output handshake a retire event (source slice, index, epoch bit) goes to the
 redirect, which merges the events of all 12 outputs into one mask per source
 slice (``TRACKER_ENTRIES`` bits). The slice frees the masked entries when the
-mask arrives. An entry lives about 9 cycles, so a lane needs about 9 entries
-for full rate; with ``TRACKER_ENTRIES`` of 34 each lane has 17.
+mask arrives. Without contention the output handshake comes 3 cycles after
+the grant, and the retire event, the free mask and the entry's valid flop
+add one register each, so an entry is held for 6 cycles and can be taken
+again 7 cycles after its grant. A lane therefore needs 7 entries for full
+rate. With ``TRACKER_ENTRIES`` of 34 each lane has 17.
 
 Drain counting
 ~~~~~~~~~~~~~~
@@ -494,7 +501,7 @@ Two intake ports, the dual hash, the tracker, the walker, the progress map
 (two ``fakeram7_256x32`` behind ``hre_map_ram``), the replay store (one
 ``fakeram7_128x64`` behind ``hre_replay_ram``), two delivery FIFOs and the
 slice's configuration registers. ``TRACKER_ENTRIES`` is 34 (16 to 48
-accepted, at least 24 for full rate), chosen to bring the slice nearest its
+accepted, each at full rate), chosen to bring the slice nearest its
 planned 20,000 cells (see runs/cell_counts.rst).
 
 hre_redirect

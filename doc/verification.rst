@@ -393,8 +393,8 @@ The documents leave these open, and the bench takes them as follows.
 
 * An address with bits 15:12 not zero, or a unit from 6 to 15, holds no
   register: it reads zero and writes nothing.
-* ``SEQ_CTRL`` reads zero. A read request carries zero data, and flits for
-  other quads carry zero reserved bits.
+* A read request carries zero data, and flits for other quads carry zero
+  reserved bits.
 * ``tag<i>_done_ready`` may be low at any time; a done that the slice takes
   in the first cycle after a core reset finds no walk and sets ``DONE_ERR``.
 * ``CTRL.ENABLE`` also gates ``mesh_in<k>``, the intake port 1 of slice *k*,
