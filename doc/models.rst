@@ -395,7 +395,7 @@ Open item
 The specification lets new requests park while a set's parked requests are
 replayed, and the walk ID is freed only when the region is empty. Under
 continuous traffic to one set that arrives faster than one replay per retire
-(about 9 cycles), the region may never empty, the ID is never freed, and once
+(an entry is taken again 7 cycles after its grant), the region may never empty, the ID is never freed, and once
 all 8 IDs are held the transition stops. The models cannot show this, because
 rumur's liveness check holds when a good state is reachable, and traffic may
 always pause. Closing the region on the completion (new requests to the set

@@ -696,8 +696,9 @@ A core reset alone leaves the acknowledge and the core side's request
 synchronizer running. If the core side had captured the read data before
 the reset, the acknowledge stays high until the request falls, so the ring
 node takes the value from before the reset and the access is not performed
-again. An access that had not yet been captured is performed once more after
-the reset ends, and a read then returns the reset value. Either way the held
+again. An access that had not yet been captured is performed after the
+reset ends, a second time if it had been issued before, and a read then
+returns the reset value. Either way the held
 read data do not change between the ring side's first sample of the
 acknowledge and the fall of the request. At power-up the acknowledge is
 unknown until the ring reset has cleared the request, and it falls three
