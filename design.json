@@ -85,7 +85,8 @@
       "+test=protocol",
       "+test=reset +seed=1",
       "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2"
+      "+test=reset_min +seed=2",
+      "+test=crossing_reset"
     ]
   },
   "spec": "doc/specification.rst",

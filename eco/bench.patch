@@ -8,7 +8,7 @@
  
      // Firmware view of the configuration
      bit [39:0] matrix [2][7];
-@@ -819,7 +820,7 @@
+@@ -826,7 +827,7 @@
          write_matrix(0);
          write_matrix(1);
          for (int i = 0; i < 4; i++)
@@ -17,7 +17,7 @@
      endtask
  
      task automatic wait_cycles(int n);
-@@ -2699,6 +2700,7 @@
+@@ -2817,6 +2818,7 @@
          for (int k = 0; k < 8; k++)
              void'(rand32());
          watchdog_cycles = 400000;
@@ -25,15 +25,15 @@
          $display("run %s, seed %0d", test_name, seed);
  
          case (test_name)
-@@ -2710,6 +2712,7 @@
-             "protocol":  test_protocol();
+@@ -2829,6 +2831,7 @@
              "reset":     test_reset();
              "reset_min": test_reset_min();
+             "crossing_reset": test_crossing_reset();
 +            "skip":      test_skip();
              default: begin
                  $display("BENCH FAIL: no run named %s", test_name);
                  $finish;
-@@ -2717,4 +2720,245 @@
+@@ -2836,4 +2839,245 @@
          endcase
      end
  
@@ -550,7 +550,7 @@
              fail($sformatf("header %016h passed %016h, which slice %0d granted first to set %03h",
                             h, ss_known_h[ssk], r.slice, r.set));
          if (ss_known_h[ssk] == h)
-@@ -937,10 +1076,13 @@
+@@ -945,10 +1084,13 @@
              ss_last_out[k] = NONE;
              ss_redirected_out[k] = NONE;
              ss_known_g[k] = NONE;
@@ -564,7 +564,7 @@
          end
          for (int k = 0; k < 8; k++) begin
              run_start[k] = NONE;
-@@ -992,6 +1134,10 @@
+@@ -1000,6 +1142,10 @@
              home_q[i] = '0;
              route_q[i] = '0;
              ctrl_q[i] = '0;
@@ -575,7 +575,7 @@
              en_off[i] = 1;
              done_err[i] = 0;
              done_err_amb[i] = 0;
-@@ -1037,6 +1183,10 @@
+@@ -1046,6 +1192,10 @@
                      route_p = route_q;
                      cfgwin_lo = cyc;
                      cfgwin_hi = NEVER;
@@ -586,7 +586,7 @@
                  end
                  poke_static(rq[k].addr, rq[k].wdata);
              end
-@@ -1130,11 +1280,34 @@
+@@ -1139,11 +1289,34 @@
          end
      endfunction
  
@@ -621,7 +621,7 @@
              if (a[7:0] != 8'h00) begin
                  if (cyc > cfgwin_hi + 64 || cfgwin_hi == NONE) begin
                      hash_p = hash_q;
-@@ -1148,6 +1321,15 @@
+@@ -1157,6 +1330,15 @@
              poke_static(a, d);
              if (amb_alt.exists(int'(a)))
                  amb_alt.delete(int'(a));
@@ -637,7 +637,7 @@
              return old_value;
          end
          if (a[15:12] != 0)
-@@ -1156,6 +1338,10 @@
+@@ -1165,6 +1347,10 @@
              done_err[a[11:8]] = 0;
              done_err_amb[a[11:8]] = 1;
          end
@@ -648,7 +648,7 @@
          if (a == 16'h0501 && d[2]) begin
              start_err = 0;
              start_err_amb = 1;
-@@ -1258,9 +1444,11 @@
+@@ -1267,9 +1453,11 @@
          else begin
              it.own = 1;
              it.expect_flit = {1'b1, f[62], 5'b0, 9'b0, f[47:32], 32'b0};
@@ -662,7 +662,7 @@
                  it.value = read_static(it.addr);
              drain_max[0] = epoch_pend[0];
              drain_max[1] = epoch_pend[1];
-@@ -1300,8 +1488,14 @@
+@@ -1309,8 +1497,14 @@
              bit idle;
              i = a[11:8];
              idle = idle_since(acc);
@@ -679,7 +679,7 @@
              if (acc >= clear_lo + 4 && resp <= clear_hi - 4)
                  check_field($sformatf("slice %0d STATUS map clear busy", i), d[0], 1);
              else if (acc >= clear_hi + 4)
-@@ -1424,8 +1618,10 @@
+@@ -1433,8 +1627,10 @@
                  start_response(it.acc);
              if (is_static_reg(it.addr) && it.addr[7:0] != 8'h00 && !routing_ambiguous())
                  cfgwin_hi = cyc;
@@ -691,7 +691,7 @@
              return;
          end
          if (!it.dont_care) begin
-@@ -1452,6 +1648,8 @@
+@@ -1465,6 +1661,8 @@
                  start_err_amb = 1;
              if (rq[k].addr[15:12] == 0 && rq[k].addr[11:8] < 4 && rq[k].addr[7:0] == 8'h02)
                  done_err_amb[rq[k].addr[11:8]] = 1;
@@ -700,7 +700,7 @@
          end
          rq.delete();
      endfunction
-@@ -1472,6 +1670,8 @@
+@@ -1485,6 +1683,8 @@
          n_walker_turns = 0;
          for (int k = 0; k < 4; k++)
              n_kind[k] = 0;
@@ -709,7 +709,7 @@
          meas_outputs = 0;
          meas_cycles = 0;
          meas_latency_max = 0;
-@@ -1677,6 +1877,7 @@
+@@ -1690,6 +1890,7 @@
                   n_outputs, n_on_time, n_known_grant, n_rehome, n_done, n_flits, n_reads);
          $display("model: outcomes %0d before any transition, %0d at the old home before the rehome, %0d after the done, %0d outside a walk",
                   n_kind[COND_NONE], n_kind[COND_BEFORE_REHOME], n_kind[COND_AFTER_DONE], n_kind[COND_OUTSIDE_WALK]);
