@@ -182,13 +182,14 @@ level and accepts each outcome that the interface allows.
 * Resets in mid-access. A write caught by a ring reset may hold its old or
   new value, one caught by a core reset zero or the new value; a read of a
   register that is ambiguous settles it, and until then requests are checked
-  against both configurations.
+  against both configurations. A read caught by a core reset answers with
+  the register's value before the reset or with zero, its reset value.
 
 Runs
 ----
 
 The runs are the plusargs entries of the bench. Run one after another on
-the RTL, they take about 33 s together.
+the RTL, they take about 36 s together.
 
 .. list-table::
    :header-rows: 1
@@ -353,6 +354,27 @@ the RTL, they take about 33 s together.
        first after reset, and the tag request must leave exactly one cycle
        before the mesh request.
      - R9, S6
+   * - ``+test=crossing_reset``
+     - A ring read of ``ROUTE_LO`` of slice 3, holding a non-zero value
+       written just before, with a core reset alone of 4 to 12 ``core_clk``
+       cycles asserted in each core cycle from its ``ring_in`` handshake to
+       two cycles past its response. The reset edges fall an eighth, three,
+       five or seven eighths of a cycle after a ``core_clk`` edge, the phase
+       turning with the length and the cycle. The response must come and
+       carry the value before the reset or zero. A zero means that the read
+       was performed after the reset, so it may leave no sooner than the
+       fourth ``ring_clk`` edge after the core logic runs again: the ring
+       side takes two edges to see the acknowledge and one to load the
+       response. A zero that leaves earlier was loaded from the held read
+       data while the core side was writing it. Then a ring reset alone of
+       3 or 4 ``ring_clk`` cycles in each core cycle of a write of
+       ``ROUTE_LO``, with a write or a read of ``ROUTE_HI`` queued behind
+       it. Both registers must then hold their old value or the one written
+       by their own access, an answered write must have been performed, and
+       the queued read must return ``ROUTE_HI`` unchanged. The held
+       registers of the crossing are judged by these port effects, since the
+       bench does not reach inside ``dut``.
+     - R9
 
 R7 belongs to the late change and has no run in the base revision. R10 and
 R11 are layout findings. S3 (mesh deadlock between quads) cannot be shown by
@@ -491,6 +513,12 @@ ingress register of ``mesh_in2`` loaded whenever it is free, and the shift
 of entry 5 of the lane 1 delivery FIFO of slice 0; in the seed 2 draw, the
 drain-zero flags of slice 2 without reset. They were not simulated one by
 one against the outputs of the quad, as the earlier ones were.
+
+One survivor of the default draw does show at the ports: the turn of map
+bank 0 of slice 3, inverted in the branch of its reset. The first-turn case
+of the ``reset_min`` run checks exactly that turn, but with the present
+timing of its accesses after the reset it does not fail, so the survivor
+stands as a miss of the bench.
 
 The slice partition's own draw runs through the same bench, with the
 mutant in all four slices. On the RTL before the message classes, its

@@ -2,9 +2,9 @@ RTL changes after the first layouts
 ===================================
 
 Every RTL change made after the levels were first placed is listed here with
-the report line that called for it. Each one was run through the bench (all
-11 runs against the reference model) and the top's coverage and mutants
-before it landed.
+the report line that called for it. Each one was run through the bench
+(every run of its time against the reference model) and the top's coverage
+and mutants before it landed.
 
 Configuration crossing at power-up
 ----------------------------------
@@ -96,3 +96,95 @@ signoff/hre_top.toml --only design,bench,coverage,mutants`` on the changed
 RTL, and the redirect's bench from its own ``--only design,bench`` run.
 What the change gave the redirect's routing is in the run record
 (runs/egress_by_lane.rst, The redirect's detailed routing).
+
+Configuration crossing after a core reset alone
+-----------------------------------------------
+
+A simulation that swept a core reset over every phase of a ring read, at
+every length from 4 to 12 cycles, showed the core side of the configuration
+crossing performing a finished read a second time and writing
+``held_rdata`` while the ring node loaded it into the response flit. The
+second capture came 28 ps before the loading ``ring_clk`` edge in one case
+and 0.9 to 1.9 ns before it in others. In silicon the flit could then carry
+a mix of the value before the reset and zero, or a metastable bit.
+
+The core reset cleared ``ack``, ``busy`` and the request synchronizer
+``u_req_sync``. When ``core_rst_n`` fell just after the ring side's
+acknowledge synchronizer had sampled ``ack`` high, the ring side finished
+the access on that acknowledge and loaded the flit two ``ring_clk`` edges
+later. Meanwhile the core side came out of a short reset with ``req`` still
+high and issued the read again, capturing the reset value. This is the
+hazard of review case R9 by another path, and it also made the crossing
+entry of the top's sign-off configurations ("read by the ring node only with
+the synchronized acknowledge") untrue.
+
+In commit d1be993 the core side's request synchronizer and acknowledge left
+the core reset, so an acknowledge that the ring side may have seen stays
+high until the request falls. A read already captured is then not performed
+again, and one not yet captured is performed once after the reset. The
+reference model now expects a read caught by a core reset to answer with
+the register's value before the reset or zero, where it used to take any
+value (3565e17).
+
+The new bench run ``crossing_reset`` (4e6ed4b, described in the
+verification plan, section Runs) checks the result at the ports. A zero
+answer means the read was performed after the reset, and it may not leave
+before the fourth ``ring_clk`` edge after the core logic runs again. On the
+RTL before the change (the old ``rtl/hre_cfg_crossing.v`` put back in the
+tree for one build) it fails 36 of its 405 reads, at reset lengths of 4 to
+11 cycles, and the other 11 runs pass:
+
+::
+
+    BENCH ERROR cycle 9240 (10867000): read of bca2e7f1 with a core reset of 4 cycles from 11 cycles after ring_in answered zero 3 ring_clk edges after the core logic ran again, fewer than 4
+    BENCH ERROR cycle 9955 (11708000): read of 42500d57 with a core reset of 4 cycles from 17 cycles after ring_in answered zero 2 ring_clk edges after the core logic ran again, fewer than 4
+    BENCH ERROR cycle 49011 (57638000): read of 5b9d3b5b with a core reset of 11 cycles from 11 cycles after ring_in answered zero 2 ring_clk edges after the core logic ran again, fewer than 4
+    BENCH FAIL: 36 bench errors, 0 model errors
+
+The bench does not reach inside ``dut``, so we checked the port rule
+against the crossing itself once, with a probe of ``u_crossing`` in a local
+copy of the bench that was not kept. On the old RTL the probe saw
+``held_rdata`` change between the ring side's first sample of the
+acknowledge and the fall of ``req`` in exactly the 36 failing reads (for
+example ``held_rdata bca2e7f1 -> 00000000 at 10848000 ps``, 19 ns before
+the first error above), and on the new RTL never. On both RTLs it saw no
+change of ``held_addr``, ``held_wdata`` or ``held_write`` between the rise
+of ``req`` and the issue, over 1,225 requests of which 12 (13 on the old
+RTL) were dropped by the run's ring resets. Those registers change only when
+the ring node takes a new flit, which it cannot do before its reset of at
+least 3 ``ring_clk`` cycles has ended, while the core side stops issuing
+within a few ``core_clk`` edges of ``ring_rst_n`` falling.
+
+=====================================  ==============================  ==========================
+Check                                  Before                          After (4e6ed4b)
+=====================================  ==============================  ==========================
+bench, ``crossing_reset``              FAIL, 36 of 405 reads           pass, 74 reads performed
+                                                                       again, none early
+bench, other 11 runs                   pass                            pass (8.000 req/cycle,
+                                                                       latency 7)
+``make eco-sim``, 22 runs              (not run)                       pass
+top coverage                           775 of 775 lines,               774 of 774 lines,
+                                       342 of 342 branches             342 of 342 branches
+top mutants (default draw)             28 of 30, 18 of 20 control      27 of 30, 18 of 20 control
+=====================================  ==============================  ==========================
+
+The After figures for the bench, coverage and mutants come from ``signoff
+run signoff/hre_top.toml --only lock,design,bench,coverage,mutants`` on
+4e6ed4b (the 12 runs took 36.2 s together). The Before coverage and
+mutants are from the same checks run on fe41b40, the commit before the
+change.
+
+The mutant figure fell with the RTL change itself, and d1be993 alone gives
+the same 27 of 30. One mutant left the draw (the reset value of
+``u_req_sync``, which no longer has a reset) and one joined it (a flag of
+the sequencer's empty check, caught). The new survivor is the turn of map
+bank 0 of slice 3, inverted in the branch of its reset. On fe41b40 the
+first-turn case of ``reset_min +seed=2`` caught it, but with the crossing's
+new timing after a reset that case passes with the mutant. It is a miss of
+the bench and stays listed.
+
+Not run here: the four-state reset simulation and the gate-level runs on a
+netlist with the change, and any layout. The specification's sentence on a
+core reset alone during an access, the interface's Resets table and the
+crossing entry's reason in the sign-off configurations were not changed
+with this record.
