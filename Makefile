@@ -11,6 +11,14 @@ RTL_INCLUDES := $(wildcard rtl/*.vh)
 BENCH := tb/hre_tb.sv model/hre_ref.sv
 SIM_MODELS := $(wildcard tb/models/*.v)
 
+# Unchanged sources keep the times that the build folder last saw, so that
+# a fresh checkout beside a kept build/ redoes only the stages whose inputs
+# changed
+ifeq ($(MAKELEVEL),0)
+source_times := $(shell python3 scripts/source_times.py build)
+$(if $(source_times),$(info $(source_times)))
+endif
+
 -include flow/flow.mk
 include eco/eco.mk
 
