@@ -151,9 +151,9 @@ level and accepts each outcome that the interface allows.
   the ports on one set are not modelled cycle by cycle. The model checks the
   order rules above instead, and the walker's share of a map bank where the
   ports show it (Map bank above). The first tie after reset, which the
-  ``review`` and ``protocol`` runs set up, and the first turn of each map
-  bank after a core reset, which the ``reset_min`` run sets up, are checked
-  directly.
+  ``review`` and ``protocol`` runs set up, and the first three turns of each
+  map bank after a core reset, which the ``reset_min`` run sets up, are
+  checked directly.
 * Between the classes. When a redirected request reached its grant register
   and when a first arrival reached the grant stage are not visible. The
   model judges their order only where the redirected request was certainly
@@ -350,9 +350,13 @@ the RTL, they take about 36 s together.
        resets, a transition is started with every walker stopped after its
        first eight sets. In each slice and for each map bank, a
        ``mesh_in<i>`` request and a ``tag<i>_req`` request to two sets of
-       that bank then reach intake in the same cycle. Port 0 takes the bank
-       first after reset, and the tag request must leave exactly one cycle
-       before the mesh request.
+       that bank then reach intake in the same cycle, three times, 7 and
+       then 8 cycles apart. Port 0 takes the bank first after reset and the
+       turn passes at each contest, so the tag request must leave exactly one
+       cycle before the mesh request in the first and third contests and one
+       cycle after it in the second. Because the gaps have both parities, a
+       turn that also moves in cycles without a contest fails one of them,
+       whatever the cycle at which the reset ended.
      - R9, S6
    * - ``+test=crossing_reset``
      - A ring read of ``ROUTE_LO`` of slice 3, holding a non-zero value
@@ -479,8 +483,10 @@ Mutants
 -------
 
 Sign-off draws mutants from the RTL and counts one as caught when a run
-fails or hangs. Measured by ``signoff run --only mutants`` on the current
-bench and RTL, the runs catch these mutants.
+fails or hangs. Measured by ``signoff run --only mutants``, the runs catch
+these mutants. The default draw was made on the current bench and RTL. The
+``--seed 2`` draw was last made before the delivery FIFO, the retire hub
+and the configuration crossing were changed, and has not been made since.
 
 =============  ==================  =====================
 Draw           All modules         Control logic
@@ -514,11 +520,15 @@ of entry 5 of the lane 1 delivery FIFO of slice 0; in the seed 2 draw, the
 drain-zero flags of slice 2 without reset. They were not simulated one by
 one against the outputs of the quad, as the earlier ones were.
 
-One survivor of the default draw does show at the ports: the turn of map
-bank 0 of slice 3, inverted in the branch of its reset. The first-turn case
-of the ``reset_min`` run checks exactly that turn, but with the present
-timing of its accesses after the reset it does not fail, so the survivor
-stands as a miss of the bench.
+The default draw's mutant in the turn of map bank 0 of slice 3 inverts the
+value that the turn holds, so the turn flips in every cycle without a
+contest. Sign-off names it at the line that gives the turn back to port 0.
+Which port wins the first contest after a core reset then depends on the
+parity of the number of cycles from the end of the reset to the contest,
+which the bench does not control. The first-turn case of the
+``reset_min`` run follows the first contest on each bank with two more, 7
+and then 8 cycles later, and one of the two gaps always shows the flipping
+turn. Both ``reset_min`` runs fail with the mutant.
 
 The slice partition's own draw runs through the same bench, with the
 mutant in all four slices. On the RTL before the message classes, its

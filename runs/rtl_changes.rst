@@ -188,3 +188,46 @@ netlist with the change, and any layout. The specification's sentence on a
 core reset alone during an access, the interface's Resets table and the
 crossing entry's reason in the sign-off configurations were not changed
 with this record.
+
+Bench for the map's turn after the change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The survivor is not a change of the reset value. In sign-off's mutated
+netlist the turn of map bank 0 of slice 3 holds its inverted value in every
+cycle without a contest (sign-off names the line that gives the turn back
+to port 0), so it flips in each such cycle. Port 0 then wins the first
+contest after a core reset only when the number of cycles since the reset
+is of one parity. With the same mutant written by hand into a copy of the
+RTL, the old first-turn case failed ``reset_min +seed=1`` from Verilator's
+default initial state and passed it from all ones, which is how sign-off
+runs the bench. Seed 2 passed from both.
+
+In 20997f6 the case holds three contests on each bank of each slice after
+the reset, 7 and then 8 cycles apart (both gaps are checked at intake),
+and expects port 0, port 1 and port 0 to win them, as the interface's Map
+bank rule gives. One of the two gaps always shows a turn that flips
+without a contest. With the hand-written mutant both ``reset_min`` runs now
+fail from both initial states, and in sign-off's draw the mutant is caught
+by ``reset_min +seed=2``:
+
+::
+
+    BENCH ERROR cycle 86001 (101138000): contest 3 of map bank 0 in slice 3 after a core reset: port 0 left at cycle 86001 and port 1 at 86000, expected port 0 one cycle earlier
+
+=====================================  ==============================  ==========================
+Check                                  Before (01088bc)                After (20997f6)
+=====================================  ==============================  ==========================
+``reset_min`` with the mutant          pass, both seeds                FAIL, both seeds
+bench, 12 runs                         pass                            pass; ``reset_min`` 121 and
+                                                                       118 cycles longer
+``make eco-sim``, 22 runs              pass                            pass
+top mutants (default draw)             27 of 30, 18 of 20 control      28 of 30, 18 of 20 control
+=====================================  ==============================  ==========================
+
+The 12 runs took 34.5 s one after another (``make sim``). Sign-off's bench
+check, with four runs at once on a machine busy with layout runs, read 57 s
+for them, against 56 s for the bench of 01088bc timed in the same way in
+the mutant check. The four survivors left are those of the verification
+plan's section Mutants. ``make sim-quads`` passes,
+``make sim-quads-one-class`` ends in its hang as before, and ``make lint``
+passes. Coverage and the seed 2 draw were not run again.
