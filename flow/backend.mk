@@ -38,7 +38,17 @@ $(FLOW_BUILD)/hre_top/held.odb: $(FLOW_BUILD)/hre_top/routed.odb $(subst %,hre_t
 $(FLOW_BUILD)/hre_top/final.odb $(FLOW_BUILD)/hre_top/final.gds $(FLOW_BUILD)/hre_top/final.def $(FLOW_BUILD)/hre_top/final.v: $(FLOW_BUILD)/hre_top/held.odb $(FLOW_FINISH)
 	export FINISH_INPUT=held.odb; $(call flow_stage,hre_top,finish)
 
-.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/hre_top/held.odb
+# The redirect's slew ECO on its routed database: drivers of nets over
+# their slew limit on the extracted wires are sized up and their nets
+# routed again, then the finishing stage runs from the result
+$(FLOW_BUILD)/hre_redirect/sized.odb: $(FLOW_BUILD)/hre_redirect/routed.odb $(subst %,hre_redirect,$(BACKEND_STAGE)) \
+    flow/scripts/route.tcl flow/scripts/slew_eco.tcl flow/hre_redirect/route.tcl
+	export ECO_STEP=global; $(call flow_stage,hre_redirect,slew_eco,slew_eco)
+	export ECO_STEP=detail; $(call flow_stage,hre_redirect,slew_eco,slew_eco_detail)
+$(FLOW_BUILD)/hre_redirect/final.odb $(FLOW_BUILD)/hre_redirect/final.gds $(FLOW_BUILD)/hre_redirect/final.def $(FLOW_BUILD)/hre_redirect/final.v: $(FLOW_BUILD)/hre_redirect/sized.odb $(FLOW_FINISH)
+	export FINISH_INPUT=sized.odb; $(call flow_stage,hre_redirect,finish)
+
+.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/hre_top/held.odb $(FLOW_BUILD)/hre_redirect/sized.odb
 
 # Sign-off of every level of both revisions, then the
 # project's own checks and the hand-off views. Each sign-off run starts as
