@@ -184,10 +184,11 @@ new timing after a reset that case passes with the mutant. It is a miss of
 the bench and stays listed.
 
 Not run here: the four-state reset simulation and the gate-level runs on a
-netlist with the change, and any layout. The specification's sentence on a
-core reset alone during an access, the interface's Resets table and the
-crossing entry's reason in the sign-off configurations were not changed
-with this record.
+netlist with the change, and any layout; those are in the build of the
+change's release (runs/rebuild_crossing.rst). The specification's sentence
+on a core reset alone during an access, the interface's Resets table and
+the crossing entry's reason in the top's two sign-off configurations were
+brought into line in 136d99a.
 
 Bench for the map's turn after the change
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
