@@ -1,0 +1,147 @@
+Rebuild after the configuration crossing change
+===============================================
+
+The configuration crossing change (d1be993, runs/rtl_changes.rst) touches
+the top alone, but the machine that held the earlier builds was replaced,
+so every level of both revisions was built again from a fresh clone of
+main with ``build/`` empty, on 15 cores. This build is the first by make of
+release 1.1's scripts at every level: egress by lane at the top, delay
+cells for the redirect's hold repair and the retire hub's decode
+(runs/egress_by_lane.rst).
+
+What ran
+--------
+
+The stages were started by make targets in the clone as commits landed,
+and the clone was brought forward with ``git pull`` between them. No pull
+touched an input of a stage that was running or already built, so each
+database is what ``make`` of the last commit would build.
+
+==============================  ===========  ======================================
+Step                            Commit       Time (UTC, 2026-12-28)
+==============================  ===========  ======================================
+slice, synthesis to abstract    fe41b40      16:16 to 17:17
+redirect, synthesis to routed   fe41b40      16:16 to 18:25 (detailed routing 2 h 3 min,
+                                             10 threads)
+ECO slice                       136d99a      17:18 to 18:39 (4 threads)
+slice and ECO slice sign-off    e42dbcc      18:40 to 19:11
+redirect slew ECO, finishing    b24547c      18:41 to 19:53 (detailed routing 1 h 9 min,
+                                             10 threads)
+redirect sign-off               b24547c      19:54 to 20:16
+top, floorplan to routed        b24547c      19:54 to RESULT
+==============================  ===========  ======================================
+
+Slice and ECO slice
+-------------------
+
+Both repeat release 1.0's figures to the last digit (``signoff run
+--record``, build/signoff/hre_slice and hre_slice_eco of the clone):
+
+=============  ============  ======  ==========  =========  ========
+Run            Verdict       Checks  Setup (SS)  Hold (FF)  Power
+=============  ============  ======  ==========  =========  ========
+hre_slice      SIGNOFF PASS  28      +95.6 ps    +6.6 ps    16.65 mW
+hre_slice_eco  SIGNOFF PASS  29      +42.3 ps    +6.7 ps    16.66 mW
+=============  ============  ======  ==========  =========  ========
+
+The ECO slice adds 92 cells and moves none; its detailed routing went
+1,818, 1,034 and on to 0 violations.
+
+Redirect
+--------
+
+In the build of 65e1e36 one net failed slew at sign-off (a BUFx5 driving
+71 inputs, 375.7 ps against 320 ps), so fe41b40 gives the repair at
+global routing a fanout bound of 32 loads (flow/hre_redirect/route.tcl).
+The repair then inserted 340 buffers in 203 nets and found 148 fanout and
+78 slew violations. Its new buffers on the scan enable's tree took the
+flow's worst setup path (scan enable into the SE pins, which the flow
+times because it leaves the test controls free) from +111.2 to +0.8 ps at
+global routing; in sign-off's functional mode the scan enable is held
+low, and its shift mode runs at 10 ns.
+
+================  ==========  =========  =======  ========
+Stage             Setup (SS)  Hold (FF)  Cells    Area um2
+================  ==========  =========  =======  ========
+placed            +217.2      +8.7       15,530   2,387.2
+clock tree        +149.4      +13.8      19,796   2,859.3
+global route      +0.8        +13.8      20,259   2,903.3
+routed            -2.5        +10.3      20,259   2,903.3
+================  ==========  =========  =======  ========
+
+The flow's setup figures after the tree are those of the scan enable's
+paths. Detailed routing went 20,669, 8,805, 7,771, 1,863, 677, 300, 207
+and on to 0 violations after 17 passes, in 2 hours 3 minutes at ten
+threads (against 2 hours 48 minutes at six in the build of 65e1e36).
+
+The routed redirect read 74 pins over the slew limit on the extracted
+wires, on seven nets, each driven by a BUFx2 (reports/routed_drv.rpt).
+Four are placement buffers of the egress candidate buses, 8 loads spread
+over up to 89 um (the worst 403.3 ps); three are the fanout bound's own
+buffers of 32 loads each. The bound removed the failing net of 65e1e36
+but left its new buffers at the smallest size. Sizing the drivers on the
+routed wires, with the loads' slews read from the same extraction, cleared
+every one (probe on the routed database, before the stage was written):
+
+=====================================  =======  ===========  ==========
+Driver                                 Before   BUFx6f       BUFx12f
+=====================================  =======  ===========  ==========
+``place2711`` (8 loads)                403.3    314.9        295.8
+``g_egress[0].u_port/fanout7276`` (32) 391.4    269.9        248.2
+``place2882`` (8)                      372.1    284.9        266.9
+``place2781`` (7)                      350.3    248.6        229.2
+``place2646`` (7)                      333.9    226.3        205.9
+``fanout7543`` (32)                    329.8    195.0        175.3
+``fanout7546`` (32)                    320.8    160.9        131.2
+=====================================  =======  ===========  ==========
+
+The redirect's flow now ends with a scripted slew ECO on its routed
+database (flow/scripts/slew_eco.tcl, make stage ``sized.odb`` before
+finishing): each driver of a net over its limit takes the smallest larger
+buffer or inverter that leaves 20 ps below the limit on every load, with
+the rest of the database locked; only the sized cells' nets are routed
+again. In this build (reports/slew_eco.txt):
+
+::
+
+    place2711 BUFx2_ASAP7_75t_L to BUFx10_ASAP7_75t_L: 403.3 to 299.9 ps (limit 320.0)
+    g_egress[0].u_port/fanout7276 BUFx2_ASAP7_75t_L to BUFx4_ASAP7_75t_L: 391.4 to 296.7 ps (limit 320.0)
+    place2882 BUFx2_ASAP7_75t_L to BUFx5_ASAP7_75t_L: 372.1 to 292.8 ps (limit 320.0)
+    place2781 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L: 350.3 to 294.2 ps (limit 320.0)
+    place2646 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L: 333.9 to 274.6 ps (limit 320.0)
+    fanout7543 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L: 329.8 to 257.4 ps (limit 320.0)
+    fanout7546 BUFx2_ASAP7_75t_L to BUFx3_ASAP7_75t_L: 320.8 to 236.7 ps (limit 320.0)
+    drivers sized: 7, still over the limit on the routed wires: 0
+
+The ECO's detailed routing went 1,912, 1,599, 1,571, 130, 30, 18, 9, 9
+and 0 violations, in 1 hour 9 minutes at ten threads: for seven sized
+cells the router's passes still cover the whole block (6 h 54 min of CPU
+time against 13 h 3 min for the first routing), so the ECO adds more than
+an hour to the redirect's build. After it, the stage report
+(reports/sized_drv.rpt) lists no slew, capacitance or fanout violation;
+setup and hold read -2.8 and +10.0 ps, the setup again on the scan
+enable's paths.
+
+Sign-off of the redirect (``signoff run --record``, 19:54 to 20:16):
+
+=============  ============  ======  ==========  =========  =======  ========
+Run            Verdict       Checks  Setup (SS)  Hold (FF)  Power    IR drop
+=============  ============  ======  ==========  =========  =======  ========
+hre_redirect   SIGNOFF PASS  27      +113.6 ps   +12.5 ps   4.09 mW  0.16%
+=============  ============  ======  ==========  =========  =======  ========
+
+Its outline is 164.862 x 29.70 um (4,896.4 um2, inside the locked goal of
+at most 4,909.5 um2) at 64.8% utilization, with 19,743 placed cells.
+Electrical passed all 13 items, so the seven nets are under the limit in
+sign-off's own extraction too. The picture of this build's routed redirect
+is runs/hre_redirect_routed_1_1.png.
+
+Top
+---
+
+RESULT-TOP
+
+Not done in this build
+----------------------
+
+RESULT-NOTDONE

@@ -24,20 +24,38 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 ## Status
 
 **Release 1.0 is commit 8d2939b, signed off in both revisions**
-(below). Release 1.1 is in progress and not signed off: its layout
-changes are in the scripts and judged on trial tops; its redirect has been
-built once (65e1e36) and fails sign-off on the slew of one net (below),
-and its clean `make signoff` has not run. What remains for it: the
-redirect's slew fix and a rebuild to judge it, then one `make signoff` on
-a fresh clone (both revisions, make's exit status to a file), `make
-release`, `make handoff`, and the tables of targets and of release 1.0
-against 1.1 from that run.
+(below). Release 1.1, the current main, is not yet signed off as a whole.
+It adds release 1.1's layout scripts (below), the retire hub's decode
+(65e1e36), a change to the configuration crossing (d1be993) and a slew
+ECO on the routed redirect (b24547c). The crossing change keeps the core
+side's acknowledge and request synchronizer out of the core reset: before
+it, a core reset alone could make the core side perform a completed read
+again and rewrite the held read data while the ring node was loading it
+(bench run `crossing_reset`, which failed 36 of 405 reads on the RTL
+before the change; runs/rtl_changes.rst).
+
+The first build of release 1.1 at every level, from a fresh clone with
+`build/` empty (runs/rebuild_crossing.rst, commits fe41b40 to b24547c),
+gave these sign-offs:
+
+| Run | Verdict | Figures |
+|---|---|---|
+| `hre_slice` | **SIGNOFF PASS**, 28 checks | setup +95.6 ps, hold +6.6 ps, 16.65 mW |
+| `hre_slice_eco` | **SIGNOFF PASS**, 29 checks | setup +42.3 ps, hold +6.7 ps, 92 cells added |
+| `hre_redirect` | **SIGNOFF PASS**, 27 checks | setup +113.6 ps, hold +12.5 ps, 4.09 mW, IR 0.16% |
+| `hre_top`, `hre_top_eco` | not run | RESULT-TOPSTATE |
+
+What remains for release 1.1: the top of both revisions finished, and
+every level of both revisions signed off again in one `make signoff` on a
+clean checkout (make's exit status written to a file), then `make
+release`, `make handoff` and the tables below from that run. Make keeps
+each source's time tied to its content (scripts/source_times.py), so a
+fresh checkout beside this build's folder builds only what is missing.
 
 Work towards release 1.1 (runs/egress_by_lane.rst):
 
 - The locked limits now hold each level's outline at RTL freeze as a
-  goal on `die_area_um2`, and the bench and reference model are locked
-  files; the project's own outline goals are dropped.
+  goal on `die_area_um2`; the project's own outline goals are dropped.
 - Egress by lane. The redirect's `egr<k>` pins leave its south edge in
   lane order, each lane as near to the east part of slice *k*'s span as
   the edge allows (flow/hre_redirect/pins.tcl, from `mesh_spans` in
@@ -198,16 +216,17 @@ Open items that are known:
   (above). The top's hold buffers on the mesh input ports come from the
   ports' zero minimum input delay under full derate
   (runs/top_findings.rst).
-- **The redirect of release 1.1's scripts fails sign-off on slew** in
-  the one build made so far (65e1e36; runs/egress_by_lane.rst, Sign-off
-  of the rebuilt redirect): 49 pins of one net of egress port 2, a BUFx5
-  driving 71 inputs, at up to 375.7 ps against 320 ps, where placement
-  parasitics read 152 ps and the repair at global routing left it. Every
-  other check passes (setup +113.6 ps, hold +12.9 ps). A repair on the
-  routed, extracted wiring buffered the net but its incremental routing
-  did not settle (1,715 violations in its first pass for 12 nets) and is
-  not in the flow; a fanout bound on the redirect's repair before
-  routing is the next thing to judge, with a rebuild of the redirect.
+- The redirect's routed wiring reads slews well above the estimates that
+  its repairs work from: in the build of 65e1e36 one net reached 375.7 ps
+  at sign-off (limit 320 ps) where placement read 152 ps, and in the build
+  of runs/rebuild_crossing.rst seven nets of BUFx2 drivers reached up to
+  403.3 ps after routing. The fanout bound of 32 loads at global routing
+  (fe41b40) removed the first net but made three of the seven; the slew
+  ECO on the routed database (b24547c) sizes the drivers and the redirect
+  signs off, but its detailed routing takes 1 hour 9 minutes for seven
+  cells. The bound also slowed the scan enable's tree (flow's setup at
+  global routing +0.8 ps, on scan paths that sign-off times only at the
+  shift mode's 10 ns).
 - The redirect's outline follows its scan netlist's cell area, so the
   hub change made it 0.43 um narrower (4,896.4 um2, inside the locked
   goal of at most 4,909.5 um2), and the top's outline follows from it.
@@ -267,10 +286,14 @@ top's flow, `make -j`), then the project's own checks (`make checks`,
 handoff`, under build/handoff/ and build/handoff/eco/). It takes about five
 and a half hours on 15 cores (5 hours 28 minutes for 8d2939b, whose top's
 ECO on the routed database adds about 40 minutes). With release 1.1's
-scripts the redirect's detailed routing took 2 hours 48 minutes at six
-threads beside other runs in the build of 65e1e36 (runs/egress_by_lane.rst),
-and make signoff gives it ten threads; how long `make signoff` of the
-current commit takes is not yet measured. `make release` then runs `signoff run
+scripts the redirect takes longer: in the build of runs/rebuild_crossing.rst
+its detailed routing took 2 hours 3 minutes at ten threads and its slew
+ECO 1 hour 9 minutes more, so that it was finished 3 hours 37 minutes
+after synthesis started. How long `make signoff` of the current commit
+takes from an empty `build/` is not yet measured. A kept `build/` is
+reused stage by stage: make compares each source's content with what the
+folder saw last (scripts/source_times.py) and keeps the stages whose
+inputs did not change. `make release` then runs `signoff run
 --release` on all five configurations in that build (goals, the figures
 within 2% of the record that `make signoff` wrote, nothing open), each into
 build/signoff/<run>.release; about an hour.
@@ -280,7 +303,7 @@ build/signoff/<run>.release; about an hour.
 | Folder | Contents |
 |---|---|
 | rtl/ | RTL, one module per file; SRAMs, clock gates and synchronizers behind wrappers |
-| tb/, model/ | top-level testbench and reference model (locked files); the rumur protocol models |
+| tb/, model/ | top-level testbench and reference model, the two-quad bench and the cell models (locked files); the rumur protocol models |
 | constraints/ | SDC of each level, by mode (`func`, `shift`) |
 | flow/ | ORFS synthesis settings and the project's own floorplan, power grid and placement stages |
 | signoff/ | sign-off configurations and the locked limits |
