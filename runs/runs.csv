@@ -77,3 +77,12 @@ hre_redirect-hub-decode-1,grt,111.1,0.0,15.8,0,-,2891.4
 hre_top-hub-decode-trial,cts,65.2,0.0,22.3,-,-,43054.4
 hre_top-hub-decode-trial,grt,65.2,0.0,23.4,0,-,43236.0
 hre_top-hub-decode-trial,routed,89.6,0.0,11.8,0,0,43236.0
+hre_slice-rebuild-crossing,placed,103.9,0.0,12.3,-,-,4475.7
+hre_slice-rebuild-crossing,cts,86.0,0.0,15.5,-,-,5008.0
+hre_slice-rebuild-crossing,grt,74.8,0.0,16.0,0,-,5017.4
+hre_slice-rebuild-crossing,routed,96.8,0.0,6.6,0,0,5017.4
+hre_redirect-rebuild-crossing,placed,217.2,0.0,8.7,-,-,2387.2
+hre_redirect-rebuild-crossing,cts,149.4,0.0,13.8,-,-,2859.3
+hre_redirect-rebuild-crossing,grt,0.8,0.0,13.8,0,-,2903.3
+hre_redirect-rebuild-crossing,routed,-2.5,-11.6,10.3,0,0,2903.3
+hre_redirect-rebuild-crossing,slew-eco,-2.8,-13.0,10.0,0,0,2903.6

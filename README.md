@@ -36,7 +36,7 @@ before the change; runs/rtl_changes.rst).
 
 The first build of release 1.1 at every level, from a fresh clone with
 `build/` empty (runs/rebuild_crossing.rst, commits fe41b40 to b24547c),
-gave these sign-offs:
+gave these sign-offs (logs in runs/signoff_rebuild_crossing/):
 
 | Run | Verdict | Figures |
 |---|---|---|
