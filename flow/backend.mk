@@ -35,8 +35,26 @@ $(FLOW_BUILD)/hre_top/held.odb: $(FLOW_BUILD)/hre_top/routed.odb $(subst %,hre_t
     $(foreach level,$(FLOW_PARTITIONS),$(FLOW_BUILD)/$(level)/final.v $(FLOW_BUILD)/$(level)/abstract/$(level).lef)
 	export ROUTE_STEP=hold_eco; $(call flow_stage,hre_top,route,hold_eco)
 	export ROUTE_STEP=hold_eco_detail; $(call flow_stage,hre_top,route,hold_eco_detail)
-$(FLOW_BUILD)/hre_top/final.odb $(FLOW_BUILD)/hre_top/final.gds $(FLOW_BUILD)/hre_top/final.def $(FLOW_BUILD)/hre_top/final.v: $(FLOW_BUILD)/hre_top/held.odb $(FLOW_FINISH)
-	export FINISH_INPUT=held.odb; $(call flow_stage,hre_top,finish)
+
+# Then the slew ECO of the partitions (flow/scripts/slew_eco.tcl) on the
+# hold ECO's database, in a folder of its own that holds that database and
+# its extracted wires under the names the stage reads
+TOP_SLEW = $(FLOW_BUILD)/hre_top/slew_eco
+top_slew_stage = cd $(CURDIR) && cp flow/scripts/slew_eco.tcl $(TOP_SLEW)/logs/$(1).tcl && \
+	ECO_STEP=$(2) FLOW_LEVEL=hre_top FLOW_WORK=$(abspath $(TOP_SLEW)) FLOW_DIR=$(abspath flow) \
+	FLOW_BUILD=$(abspath $(FLOW_BUILD)) \
+	FLOW_VARS=$(call flow_work,hre_top)/orfs/objects/asap7/hre_top/base/vars.tcl \
+	openroad -no_init -no_splash -exit -threads $(call flow_threads,hre_top) \
+	-log $(TOP_SLEW)/logs/$(1).log $(TOP_SLEW)/logs/$(1).tcl
+$(TOP_SLEW)/sized.odb: $(FLOW_BUILD)/hre_top/held.odb $(subst %,hre_top,$(BACKEND_STAGE)) \
+    flow/scripts/route.tcl flow/scripts/slew_eco.tcl flow/hre_top/route.tcl
+	mkdir -p $(TOP_SLEW)/reports $(TOP_SLEW)/logs
+	cp $(FLOW_BUILD)/hre_top/held.odb $(TOP_SLEW)/routed.odb
+	cp $(FLOW_BUILD)/hre_top/reports/held.spef $(TOP_SLEW)/reports/routed.spef
+	$(call top_slew_stage,slew_eco,global)
+	$(call top_slew_stage,slew_eco_detail,detail)
+$(FLOW_BUILD)/hre_top/final.odb $(FLOW_BUILD)/hre_top/final.gds $(FLOW_BUILD)/hre_top/final.def $(FLOW_BUILD)/hre_top/final.v: $(TOP_SLEW)/sized.odb $(FLOW_FINISH)
+	export FINISH_INPUT=slew_eco/sized.odb; $(call flow_stage,hre_top,finish)
 
 # The redirect's slew ECO on its routed database: drivers of nets over
 # their slew limit on the extracted wires are sized up and their nets
@@ -48,7 +66,7 @@ $(FLOW_BUILD)/hre_redirect/sized.odb: $(FLOW_BUILD)/hre_redirect/routed.odb $(su
 $(FLOW_BUILD)/hre_redirect/final.odb $(FLOW_BUILD)/hre_redirect/final.gds $(FLOW_BUILD)/hre_redirect/final.def $(FLOW_BUILD)/hre_redirect/final.v: $(FLOW_BUILD)/hre_redirect/sized.odb $(FLOW_FINISH)
 	export FINISH_INPUT=sized.odb; $(call flow_stage,hre_redirect,finish)
 
-.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/hre_top/held.odb $(FLOW_BUILD)/hre_redirect/sized.odb
+.PRECIOUS: $(FLOW_BUILD)/%/placed.odb $(FLOW_BUILD)/%/cts.odb $(FLOW_BUILD)/%/grt.odb $(FLOW_BUILD)/%/routed.odb $(FLOW_BUILD)/hre_top/held.odb $(FLOW_BUILD)/hre_redirect/sized.odb $(TOP_SLEW)/sized.odb
 
 # Sign-off of every level of both revisions, then the
 # project's own checks and the hand-off views. Each sign-off run starts as
