@@ -484,30 +484,30 @@ Port                           Dir  Width  Description
 hre_redirect
 ~~~~~~~~~~~~
 
-=============================  ===  =====  =================================================
-Port                           Dir  Width  Description
-=============================  ===  =====  =================================================
-``core_clk``, ``core_rst_n``,  in   1      as for the slice
+===============================  ===  =====  =================================================
+Port                             Dir  Width  Description
+===============================  ===  =====  =================================================
+``core_clk``, ``core_rst_n``,    in   1      as for the slice
 ``scan_en``, ``test_mode``
-``scan_in``, ``scan_out``      in,  4
-                               out
-``slc<i>_lane<l>_*``           in          from ``xbr_lane<l>_*`` of slice *i*
-                                           (``valid``, ``header``, ``dest``, ``home``,
-                                           ``idx``); ``credit`` out
-``slc<i>_dlv<l>_*``            out         to ``xbr_dlv<l>_*`` of slice *i* (``valid``,
-                                           ``header``, ``src``, ``idx``); ``credit`` in
-``slc<i>_ret<l>_*``            in          from ``xbr_ret<l>_*`` of slice *i*
-``slc<i>_free``                out  N      to ``xbr_free`` of slice *i*
-``egr<k>_valid``               out  1      to mesh egress FIFO *k* (credit link, 4)
-``egr<k>_header``              out  64
-``egr<k>_home``                out  7
-``egr<k>_src``                 out  2
-``egr<k>_idx``                 out  6
-``egr<k>_credit``              in   1
-``egr<k>_ret_valid``           in   1      retire event of a ``mesh_out<k>`` handshake
-``egr<k>_ret_src``             in   2
-``egr<k>_ret_idx``             in   6
-``egr<k>_ret_epoch``           in   1
-``cfg_valid`` ... ``cfg_rdata``            as for the slice
-``cfg_drain_zero``             out  2      bit *e*: drain count of epoch bit *e* is zero
-=============================  ===  =====  =================================================
+``scan_in``, ``scan_out``        in,  4
+                                 out
+``slc<i>_lane<l>_*``             in          from ``xbr_lane<l>_*`` of slice *i*
+                                             (``valid``, ``header``, ``dest``, ``home``,
+                                             ``idx``); ``credit`` out
+``slc<i>_dlv<l>_*``              out         to ``xbr_dlv<l>_*`` of slice *i* (``valid``,
+                                             ``header``, ``src``, ``idx``); ``credit`` in
+``slc<i>_ret<l>_*``              in          from ``xbr_ret<l>_*`` of slice *i*
+``slc<i>_free``                  out  N      to ``xbr_free`` of slice *i*
+``egr<k>_valid``                 out  1      to mesh egress FIFO *k* (credit link, 4)
+``egr<k>_header``                out  64
+``egr<k>_home``                  out  7
+``egr<k>_src``                   out  2
+``egr<k>_idx``                   out  6
+``egr<k>_credit``                in   1
+``egr<k>_ret_valid``             in   1      retire event of a ``mesh_out<k>`` handshake
+``egr<k>_ret_src``               in   2
+``egr<k>_ret_idx``               in   6
+``egr<k>_ret_epoch``             in   1
+``cfg_valid`` to ``cfg_rdata``               as for the slice
+``cfg_drain_zero``               out  2      bit *e*: drain count of epoch bit *e* is zero
+===============================  ===  =====  =================================================

@@ -407,17 +407,17 @@ buffer depth; it sends one flit in a cycle in which it holds a credit, as a
 one-cycle valid pulse, and the receiver returns one credit pulse for each
 entry it frees.
 
-===================  ===============  =====  ====================================
-Link                 From, to         Depth  Credit round trip
-===================  ===============  =====  ====================================
-mesh intake          top P, slice I   4      P send, I write, I pop, credit
-                                             registers on both sides: 3 cycles
-crossbar lanes       slice S, redirect B  3  S send, B write, X pop, credit
-                                             registers on both sides: 3 cycles
-local delivery       redirect X, slice D  4  as above, 3 to 4 cycles
-mesh egress          redirect X, top E    4  as above, 3 to 4 cycles
-redirected intake    top PR, slice IR  4  as the mesh intake: 3 cycles
-===================  ===============  =====  ====================================
+===================  ===================  =====  ====================================
+Link                 From, to             Depth  Credit round trip
+===================  ===================  =====  ====================================
+mesh intake          top P, slice I       4      P send, I write, I pop, credit
+                                                 registers on both sides: 3 cycles
+crossbar lanes       slice S, redirect B  3      S send, B write, X pop, credit
+                                                 registers on both sides: 3 cycles
+local delivery       redirect X, slice D  4      as above, 3 to 4 cycles
+mesh egress          redirect X, top E    4      as above, 3 to 4 cycles
+redirected intake    top PR, slice IR     4      as the mesh intake: 3 cycles
+===================  ===================  =====  ====================================
 
 G loads S when S is empty or sending, both known from slice flops, so no
 boundary wire enters the grant loop.

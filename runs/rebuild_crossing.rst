@@ -83,17 +83,17 @@ but left its new buffers at the smallest size. Sizing the drivers on the
 routed wires, with the loads' slews read from the same extraction, cleared
 every one (probe on the routed database, before the stage was written):
 
-=====================================  =======  ===========  ==========
-Driver                                 Before   BUFx6f       BUFx12f
-=====================================  =======  ===========  ==========
-``place2711`` (8 loads)                403.3    314.9        295.8
-``g_egress[0].u_port/fanout7276`` (32) 391.4    269.9        248.2
-``place2882`` (8)                      372.1    284.9        266.9
-``place2781`` (7)                      350.3    248.6        229.2
-``place2646`` (7)                      333.9    226.3        205.9
-``fanout7543`` (32)                    329.8    195.0        175.3
-``fanout7546`` (32)                    320.8    160.9        131.2
-=====================================  =======  ===========  ==========
+=============================================  =======  ===========  ==========
+Driver (loads)                                 Before   BUFx6f       BUFx12f
+=============================================  =======  ===========  ==========
+``place2711`` (8)                              403.3    314.9        295.8
+``g_egress[0].u_port/fanout7276`` (32)         391.4    269.9        248.2
+``place2882`` (8)                              372.1    284.9        266.9
+``place2781`` (7)                              350.3    248.6        229.2
+``place2646`` (7)                              333.9    226.3        205.9
+``fanout7543`` (32)                            329.8    195.0        175.3
+``fanout7546`` (32)                            320.8    160.9        131.2
+=============================================  =======  ===========  ==========
 
 The redirect's flow now ends with a scripted slew ECO on its routed
 database (flow/scripts/slew_eco.tcl, make stage ``sized.odb`` before
