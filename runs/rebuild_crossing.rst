@@ -28,7 +28,9 @@ slice and ECO slice sign-off    e42dbcc      18:40 to 19:11
 redirect slew ECO, finishing    b24547c      18:41 to 19:53 (detailed routing 1 h 9 min,
                                              10 threads)
 redirect sign-off               b24547c      19:54 to 20:16
-top, floorplan to routed        b24547c      19:54 to RESULT
+top, floorplan to hold ECO      b24547c      19:54 to 20:53
+top slew ECO and finishing,     0f30876      20:54 to 21:19
+ECO top
 ==============================  ===========  ======================================
 
 Slice and ECO slice
@@ -139,9 +141,67 @@ is runs/hre_redirect_routed_1_1.png.
 Top
 ---
 
-RESULT-TOP
+The top was built on the partitions' final views (the redirect's after its
+slew ECO). Its figures are the top alone, with the partitions' timing
+views, from its own stage reports:
+
+================  ==========  =========  =======  =========
+Stage             Setup (SS)  Hold (FF)  Cells    Area um2
+================  ==========  =========  =======  =========
+placed            +55.4       +14.3      15,856   42,260.4
+clock tree        +45.2       +4.5       26,675   43,115.8
+global route      +44.9       +16.6      27,499   43,258.1
+routed            +65.0       +3.8       27,499   43,258.1
+hold ECO          +65.9       +6.5       27,507   43,258.7
+slew ECO          +65.9       +6.3       27,507   43,258.7
+================  ==========  =========  =======  =========
+
+Global routing ended with no overflow. Detailed routing went 7,081, 995,
+769, 23 and 0 violations in 23 minutes at eight threads.
+
+The hold ECO on the routed top (flat timing over every level, with the
+partitions' netlists and extracted wires) found 20 endpoints under 10 ps
+of hold at FF, worst +3.83 ps: 12 inside the partitions, and 8 of the
+top's own, the scan inputs of ``u_ingress1``'s spare registers
+(+3.83 to +9.27 ps), which took one BUFx2 each. No top endpoint was under
+20 ps of flat setup at SS, so no driver was sized, where release 1.0's top
+needed four (the egress lanes in lane order keep the ready paths short).
+Its detailed routing went 517, 407, 402, 7 and 0 violations in 20
+minutes.
+
+After routing, one pin of the top was over the slew limit: the INVx1
+``u_ingress_redirect1/_368_`` driving ``redirect1_header[13]`` to the
+redirect, at 328.1 ps (327.9 ps after the hold ECO), where global routing
+had read none. The top's flow now ends with the same slew ECO as the
+redirect's (0f30876), run on the hold ECO's database:
+
+::
+
+    u_ingress_redirect1/_368_ INVx1_ASAP7_75t_L to INVx2_ASAP7_75t_L: 335.6 to 186.3 ps (limit 320.0)
+    drivers sized: 1, still over the limit on the routed wires: 0
+
+Its detailed routing went 250, 238, 236, 1 and 0 violations in 20
+minutes, and the stage report after it lists no slew, capacitance or
+fanout violation. The top's outline is 434.592 x 152.010 um, as in release
+1.0. The ECO top (the base top finished again with the ECO slices merged
+in) was built from it. The picture of this build's routed top is
+runs/hre_top_routed_1_1.png.
+
+The top's sign-off was started at 21:20 and had not ended when the build
+stopped, so it has no verdict here.
 
 Not done in this build
 ----------------------
 
-RESULT-NOTDONE
+- The sign-off of the top and of the ECO top, the project's own checks
+  (flat timing and clock, scan shift, four-state reset, SLVT share,
+  utilization) on this build, ``make handoff`` and ``make release``. The
+  four-state reset simulation is the check that covers the crossing's
+  acknowledge, which now has no reset, at power-up; it has not run on a
+  netlist with the change.
+- One ``make signoff`` over every level of both revisions on a clean
+  checkout. The sign-offs above were made by make's verdict targets for
+  the three partition configurations, at e42dbcc (slice, ECO slice) and
+  b24547c (redirect); they stand as this build's results, not as that run.
+- The ECO slice's stage keeps eco/access_pins.txt from the base of record
+  of release 1.0; whether this base still needs it was not tried.

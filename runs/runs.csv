@@ -86,3 +86,9 @@ hre_redirect-rebuild-crossing,cts,149.4,0.0,13.8,-,-,2859.3
 hre_redirect-rebuild-crossing,grt,0.8,0.0,13.8,0,-,2903.3
 hre_redirect-rebuild-crossing,routed,-2.5,-11.6,10.3,0,0,2903.3
 hre_redirect-rebuild-crossing,slew-eco,-2.8,-13.0,10.0,0,0,2903.6
+hre_top-rebuild-crossing,placed,55.4,0.0,14.3,-,-,42260.4
+hre_top-rebuild-crossing,cts,45.2,0.0,4.5,-,-,43115.8
+hre_top-rebuild-crossing,grt,44.9,0.0,16.6,0,-,43258.1
+hre_top-rebuild-crossing,routed,65.0,0.0,3.8,0,0,43258.1
+hre_top-rebuild-crossing,hold-eco,65.9,0.0,6.5,0,0,43258.7
+hre_top-rebuild-crossing,slew-eco,65.9,0.0,6.3,0,0,43258.7

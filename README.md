@@ -26,8 +26,8 @@ runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
 **Release 1.0 is commit 8d2939b, signed off in both revisions**
 (below). Release 1.1, the current main, is not yet signed off as a whole.
 It adds release 1.1's layout scripts (below), the retire hub's decode
-(65e1e36), a change to the configuration crossing (d1be993) and a slew
-ECO on the routed redirect (b24547c). The crossing change keeps the core
+(65e1e36), a change to the configuration crossing (d1be993) and slew
+ECOs on the routed redirect and top (b24547c, 0f30876). The crossing change keeps the core
 side's acknowledge and request synchronizer out of the core reset: before
 it, a core reset alone could make the core side perform a completed read
 again and rewrite the held read data while the ring node was loading it
@@ -35,20 +35,24 @@ again and rewrite the held read data while the ring node was loading it
 before the change; runs/rtl_changes.rst).
 
 The first build of release 1.1 at every level, from a fresh clone with
-`build/` empty (runs/rebuild_crossing.rst, commits fe41b40 to b24547c),
-gave these sign-offs (logs in runs/signoff_rebuild_crossing/):
+`build/` empty (runs/rebuild_crossing.rst, commits fe41b40 to 0f30876),
+gave these sign-offs (logs in runs/signoff_rebuild_crossing/; pictures
+runs/hre_top_routed_1_1.png and runs/hre_redirect_routed_1_1.png):
 
 | Run | Verdict | Figures |
 |---|---|---|
 | `hre_slice` | **SIGNOFF PASS**, 28 checks | setup +95.6 ps, hold +6.6 ps, 16.65 mW |
 | `hre_slice_eco` | **SIGNOFF PASS**, 29 checks | setup +42.3 ps, hold +6.7 ps, 92 cells added |
 | `hre_redirect` | **SIGNOFF PASS**, 27 checks | setup +113.6 ps, hold +12.5 ps, 4.09 mW, IR 0.16% |
-| `hre_top`, `hre_top_eco` | not run | RESULT-TOPSTATE |
+| `hre_top`, `hre_top_eco` | not signed off | built to GDS; the top alone: setup +65.9 ps (SS), hold +6.3 ps (FF), no slew violation; its sign-off was still running when the build stopped |
 
-What remains for release 1.1: the top of both revisions finished, and
-every level of both revisions signed off again in one `make signoff` on a
-clean checkout (make's exit status written to a file), then `make
-release`, `make handoff` and the tables below from that run. Make keeps
+What remains for release 1.1: every level of both revisions signed off
+again in one `make signoff` on a clean checkout (make's exit status written to a file), then `make
+release`, `make handoff` and the tables below from that run. Both the
+redirect and the top now end with a scripted slew ECO on the routed
+database (flow/scripts/slew_eco.tcl), since their routed wiring read slews
+above what the repairs before routing saw. The top's hold ECO still adds
+8 hold buffers but, unlike release 1.0's, sized no driver. Make keeps
 each source's time tied to its content (scripts/source_times.py), so a
 fresh checkout beside this build's folder builds only what is missing.
 
@@ -197,10 +201,11 @@ Open items that are known:
   build of c8c14be), since the redirect's egress pins of all four lanes
   lay between x = 176 and 250 um. The egress lanes in lane order and the
   FIFOs at their ports (release 1.1's scripts) remove that cause on the
-  trial tops: the last one, on the rebuilt redirect, needed no sizing in
-  its routed ECO (flat setup at SS +62.18 ps, flat hold at FF +6.65 ps
-  inside the slices). The release 1.1 top itself is not built by make or
-  signed off yet.
+  trial tops and in the first build of release 1.1's top by make
+  (runs/rebuild_crossing.rst): routed with +65.0 ps of setup at SS (the
+  top alone), its routed ECO found no top endpoint under 20 ps of flat
+  setup and sized nothing; it still adds 8 hold buffers, on scan inputs
+  of `u_ingress1`. That top is not signed off yet.
 - Flat hold at FF is +5.8 ps, on the redirect's own scan path; a
   partition's timing view carries each output's latest path only, so the
   top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
