@@ -187,21 +187,34 @@ fanout violation. The top's outline is 434.592 x 152.010 um, as in release
 in) was built from it. The picture of this build's routed top is
 runs/hre_top_routed_1_1.png.
 
-The top's sign-off was started at 21:20 and had not ended when the build
+Sign-off of the top (``signoff run --record`` by make's verdict target,
+21:20 to 21:48, twelve jobs):
+
+=============  ============  ======  ==========  =========  ========  ========
+Run            Verdict       Checks  Setup (SS)  Hold (FF)  Power     VDD drop
+=============  ============  ======  ==========  =========  ========  ========
+hre_top        SIGNOFF PASS  29      +51.9 ps    +10.5 ps   73.71 mW  1.85%
+=============  ============  ======  ==========  =========  ========  ========
+
+Sign-off reads setup 14 ps below the flow's own report (+65.9 ps), with
+the partitions timed by their Liberty views in both. The quad has 104,305
+cells at all levels (release 1.0: 104,370), and the top's utilization is
+66.8%. Its DRC ran on 141 of the die's 704 windows in 28 minutes. The ECO
+top's sign-off was started at 21:21 and was still in DRC when the build
 stopped, so it has no verdict here.
 
 Not done in this build
 ----------------------
 
-- The sign-off of the top and of the ECO top, the project's own checks
+- The sign-off of the ECO top, the project's own checks
   (flat timing and clock, scan shift, four-state reset, SLVT share,
   utilization) on this build, ``make handoff`` and ``make release``. The
   four-state reset simulation is the check that covers the crossing's
   acknowledge, which now has no reset, at power-up; it has not run on a
   netlist with the change.
 - One ``make signoff`` over every level of both revisions on a clean
-  checkout. The sign-offs above were made by make's verdict targets for
-  the three partition configurations, at e42dbcc (slice, ECO slice) and
-  b24547c (redirect); they stand as this build's results, not as that run.
+  checkout. The sign-offs above were made by make's verdict targets, at
+  e42dbcc (slice, ECO slice), b24547c (redirect) and ceb70b7 (top); they
+  stand as this build's results, not as that run.
 - The ECO slice's stage keeps eco/access_pins.txt from the base of record
   of release 1.0; whether this base still needs it was not tried.

@@ -44,10 +44,13 @@ runs/hre_top_routed_1_1.png and runs/hre_redirect_routed_1_1.png):
 | `hre_slice` | **SIGNOFF PASS**, 28 checks | setup +95.6 ps, hold +6.6 ps, 16.65 mW |
 | `hre_slice_eco` | **SIGNOFF PASS**, 29 checks | setup +42.3 ps, hold +6.7 ps, 92 cells added |
 | `hre_redirect` | **SIGNOFF PASS**, 27 checks | setup +113.6 ps, hold +12.5 ps, 4.09 mW, IR 0.16% |
-| `hre_top`, `hre_top_eco` | not signed off | built to GDS; the top alone: setup +65.9 ps (SS), hold +6.3 ps (FF), no slew violation; its sign-off was still running when the build stopped |
+| `hre_top` | **SIGNOFF PASS**, 29 checks | setup +51.9 ps (SS), hold +10.5 ps (FF), 73.71 mW, VDD drop 1.85%; 104,305 cells at all levels |
+| `hre_top_eco` | not signed off | built to GDS; its sign-off was still in DRC when the build stopped |
 
-What remains for release 1.1: every level of both revisions signed off
-again in one `make signoff` on a clean checkout (make's exit status written to a file), then `make
+These runs were made by make's verdict targets as the build went, not by
+one `make signoff`. What remains for release 1.1: the ECO top's sign-off,
+then every level of both revisions signed off again in one `make signoff`
+on a clean checkout (make's exit status written to a file), then `make
 release`, `make handoff` and the tables below from that run. Both the
 redirect and the top now end with a scripted slew ECO on the routed
 database (flow/scripts/slew_eco.tcl), since their routed wiring read slews
