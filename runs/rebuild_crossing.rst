@@ -214,7 +214,7 @@ Not done in this build
   netlist with the change.
 - One ``make signoff`` over every level of both revisions on a clean
   checkout. The sign-offs above were made by make's verdict targets, at
-  e42dbcc (slice, ECO slice), b24547c (redirect) and ceb70b7 (top); they
+  e42dbcc (slice, ECO slice), b24547c (redirect) and 0f30876 (top); they
   stand as this build's results, not as that run.
 - The ECO slice's stage keeps eco/access_pins.txt from the base of record
   of release 1.0; whether this base still needs it was not tried.
