@@ -203,18 +203,101 @@ cells at all levels (release 1.0: 104,370), and the top's utilization is
 top's sign-off was started at 21:21 and was still in DRC when the build
 stopped, so it has no verdict here.
 
+One make signoff on a clean checkout
+------------------------------------
+
+Every level of both revisions was then signed off again in one ``make
+signoff`` on a fresh clone of b217db3 (the build's last commit, whose later
+changes to 0f30876 are records and documents only), with its ``build/``
+the folder of this build, kept, and its sign-off, checks and hand-off
+folders removed first. A dry run of make on the clone's final databases first
+compared every source's content with what the folder had seen
+(scripts/source_times.py: "264 unchanged files take their times from
+build/source_times.json") and found every database up to date; the ``make
+signoff`` that followed rebuilt no stage: the run was the
+five sign-offs (three at a time, six jobs each), the project's own checks
+of both revisions and the hand-off views of both. It ran from 22:08 to
+23:41 UTC on 2026-12-28, 1 hour 33 minutes, and its exit status, written
+to a file, was 0. The logs are in runs/make_signoff_b217db3/, with an
+excerpt of make's output in its summary.txt.
+
+=============  ============  ======  ==========  =========  ========  ========
+Run            Verdict       Checks  Setup (SS)  Hold (FF)  Power     IR drop
+=============  ============  ======  ==========  =========  ========  ========
+hre_slice      SIGNOFF PASS  28      +95.6 ps    +6.6 ps    16.65 mW  0.41%
+hre_slice_eco  SIGNOFF PASS  29      +42.3 ps    +6.7 ps    16.66 mW  0.41%
+hre_redirect   SIGNOFF PASS  27      +113.6 ps   +12.5 ps   4.09 mW   0.16%
+hre_top        SIGNOFF PASS  29      +51.9 ps    +10.5 ps   73.71 mW  1.85%
+hre_top_eco    SIGNOFF PASS  30      +51.9 ps    +10.5 ps   73.75 mW  1.85%
+=============  ============  ======  ==========  =========  ========  ========
+
+Every figure of the four runs made before equals that run's. The ECO
+top adds and moves no cell at the top (``eco_cells`` 0) and holds the ECO
+slices (104,889 cells at all levels, against the base's 104,305). In the
+top's run the bench passed all twelve runs, ``crossing_reset`` among them;
+coverage was 774 of 774 lines and 342 of 342 branches (ECO top: 783 of 783
+and 349 of 349), and 28 of 30 mutants were caught, 18 of 20 in control
+(both revisions).
+
+The project's own checks (``make checks``, ``make eco-checks``) all passed:
+
+=====================  ======================================  ==============================
+Check                  Base                                    ECO revision
+=====================  ======================================  ==============================
+Flat timing, SS        setup +49.1 ps, hold +32.0 ps           setup +46.5 ps, hold +32.1 ps
+Flat timing, FF        setup +274.0 ps, hold +6.6 ps           setup +273.1 ps, hold +6.7 ps
+Flat clock, SS         insertion 591.7 ps, skew 62.8 ps        the same (21,117 sinks)
+Flat clock, TT         insertion 445.7 ps, skew 45.1 ps        the same
+Flat clock, FF         insertion 361.7 ps, skew 38.1 ps        the same
+Scan shift             slice 4, redirect 4, top 23 chains      slice 4, top 23 chains
+Four-state reset       control outputs known: slice 18,        slice 18, top 34
+                       redirect 26, top 34
+SLVT share             0% at every level                       0%
+Utilization            slice 59.2% (grant region 64.7%),       slice 59.3% (grant region
+                       redirect 64.8%, top 66.8%               65.0%), top 66.8%
+=====================  ======================================  ==============================
+
+Each check also failed once on its bad input, as it does in every run
+(expected failures in summary.txt). The four-state reset simulation of the
+top is the first on a netlist with the crossing change, whose acknowledge
+has no reset: all 34 control outputs were known to cycle 400. ``make
+handoff`` wrote both revisions' views (72 files).
+
+The flat clock insertion at SS, 591.7 ps at the redirect's egress port
+register ``g_egress[0].u_port/out_payload[36]``, is 3.3 ps inside the
+limit of 595 ps (release 1.0: 563.9 ps, at an egress FIFO of the top).
+The redirect's own tree is deeper in this build: its egress lanes in lane
+order stretch the egress registers along the block, and the fanout bound
+of fe41b40 added buffers in it. The check passes, with less margin than
+any other figure in it.
+
+``make release`` then ran in the same clone and build folder, from 23:57
+to 01:14 UTC (1 hour 17 minutes), and its exit status was 0. Every
+configuration passed ``signoff run --release`` (goals, its figures within
+2% of the record that ``make signoff`` wrote to runs/signoff.csv, nothing
+open):
+
+=============  ============  ======
+Run            Verdict       Checks
+=============  ============  ======
+hre_slice      SIGNOFF PASS  29
+hre_slice_eco  SIGNOFF PASS  30
+hre_redirect   SIGNOFF PASS  28
+hre_top        SIGNOFF PASS  30
+hre_top_eco    SIGNOFF PASS  31
+=============  ============  ======
+
+ECO scripts and patches in this layout: each one in the tree changed it,
+so all stay in the build. The ECO revision's patch and stage add 92 cells
+to each slice; the redirect's slew ECO sized seven drivers and the top's
+one; the top's routed ECO (flow/scripts/flat_hold.tcl) added 8 hold
+buffers. That ECO's sizing rule (x1 drivers of top endpoints under 20 ps
+of flat setup at SS) found no endpoint and changed nothing here; it runs
+in every build as a rule. The tree holds no metal-only change.
+
 Not done in this build
 ----------------------
 
-- The sign-off of the ECO top, the project's own checks
-  (flat timing and clock, scan shift, four-state reset, SLVT share,
-  utilization) on this build, ``make handoff`` and ``make release``. The
-  four-state reset simulation is the check that covers the crossing's
-  acknowledge, which now has no reset, at power-up; it has not run on a
-  netlist with the change.
-- One ``make signoff`` over every level of both revisions on a clean
-  checkout. The sign-offs above were made by make's verdict targets, at
-  e42dbcc (slice, ECO slice), b24547c (redirect) and 0f30876 (top); they
-  stand as this build's results, not as that run.
 - The ECO slice's stage keeps eco/access_pins.txt from the base of record
-  of release 1.0; whether this base still needs it was not tried.
+  of release 1.0; whether this base still needs it was not tried. The
+  slice's figures are those of release 1.0 to the last digit.

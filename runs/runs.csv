@@ -92,3 +92,8 @@ hre_top-rebuild-crossing,grt,44.9,0.0,16.6,0,-,43258.1
 hre_top-rebuild-crossing,routed,65.0,0.0,3.8,0,0,43258.1
 hre_top-rebuild-crossing,hold-eco,65.9,0.0,6.5,0,0,43258.7
 hre_top-rebuild-crossing,slew-eco,65.9,0.0,6.3,0,0,43258.7
+hre_slice-make-signoff-b217db3,signoff,95.6,0.0,6.6,0,0,3922.5
+hre_redirect-make-signoff-b217db3,signoff,113.6,0.0,12.5,0,0,2888.5
+hre_top-make-signoff-b217db3,signoff,51.9,0.0,10.5,0,0,2674.0
+hre_slice_eco-make-signoff-b217db3,signoff,42.3,0.0,6.7,0,0,3933.3
+hre_top_eco-make-signoff-b217db3,signoff,51.9,0.0,10.5,0,0,2674.0
