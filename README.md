@@ -12,236 +12,161 @@ and layout: the base, and the ECO revision, which adds the same-home skip
 (specification section Late change: same-home skip) to each slice by an ECO
 on the routed slice.
 
-![hre_top routed](runs/hre_top_routed.png)
+![hre_top routed](runs/hre_top_routed_1_1.png)
 
-The routed top of the build of runs/clean_build_8d2939b.rst (clean checkout
-of 8d2939b): the four slices along the north edge, the redirect centred on
-the south, the channel above the redirect, the south strip under it with
-the P, PR and E registers, and the M7 straps over everything. The routed
-partitions of the same build are in runs/hre_slice_routed.png,
-runs/hre_slice_eco_routed.png and runs/hre_redirect_routed.png.
+The routed top of release 1.1 (the build of runs/rebuild_crossing.rst):
+the four slices along the north edge, the redirect centred on the south,
+the channel above the redirect, the south strip beside and under it with
+the P and PR registers in its west part and each egress FIFO under its
+slice's span, and the M7 straps over everything. The routed redirect of
+the same build is in runs/hre_redirect_routed_1_1.png. The slice and the
+ECO slice of this build repeat release 1.0's figures to the last digit;
+their pictures are runs/hre_slice_routed.png and
+runs/hre_slice_eco_routed.png (release 1.0's build).
 
 ## Status
 
-**Release 1.0 is commit 8d2939b, signed off in both revisions**
-(below). Release 1.1, the current main, is not yet signed off as a whole.
-It adds release 1.1's layout scripts (below), the retire hub's decode
-(65e1e36), a change to the configuration crossing (d1be993) and slew
-ECOs on the routed redirect and top (b24547c, 0f30876). The crossing change keeps the core
-side's acknowledge and request synchronizer out of the core reset: before
-it, a core reset alone could make the core side perform a completed read
-again and rewrite the held read data while the ring node was loading it
-(bench run `crossing_reset`, which failed 36 of 405 reads on the RTL
-before the change; runs/rtl_changes.rst).
+**Release 1.1 is commit b217db3, signed off in both revisions.** One
+`make signoff` on a fresh clone of b217db3, beside the build folder of
+runs/rebuild_crossing.rst, gave SIGNOFF PASS on all five sign-off
+configurations, passed the project's own checks of both revisions and
+wrote both revisions' hand-off views (72 files); its exit status, written
+to a file, was 0 (runs/make_signoff_b217db3/, 1 hour 33 minutes). Make
+found every source's content unchanged against that folder (scripts/source_times.py)
+and rebuilt no stage, so the databases are that build's, made from a fresh clone with
+`build/` empty by make targets of fe41b40 to 0f30876. `make release` in that build then passed on all five
+configurations (`signoff run --release`, 1 hour 17 minutes). Later
+commits change records and documents only.
 
-The first build of release 1.1 at every level, from a fresh clone with
-`build/` empty (runs/rebuild_crossing.rst, commits fe41b40 to 0f30876),
-gave these sign-offs (logs in runs/signoff_rebuild_crossing/; pictures
-runs/hre_top_routed_1_1.png and runs/hre_redirect_routed_1_1.png):
+Release 1.1 against release 1.0 (commit 8d2939b, signed off in both
+revisions by one `make signoff` from an empty `build/`,
+runs/clean_build_8d2939b.rst):
 
-| Run | Verdict | Figures |
+- The configuration crossing keeps the core side's acknowledge and request
+  synchronizer out of the core reset (d1be993). Before the change a core
+  reset alone could make the core side perform a completed read again and
+  rewrite the held read data while the ring node was loading it; the bench
+  run `crossing_reset` failed 36 of 405 reads on the RTL before the change
+  and passes after it (runs/rtl_changes.rst). The specification, the
+  interface's Resets table and the crossing entry in both top sign-off
+  configurations say what the design now does.
+- The retire hub decodes each event's index once (65e1e36), proven equal to
+  the rule as written before (`make hub-equiv`), for the redirect's
+  detailed routing.
+- Layout: the redirect's egress pins leave its south edge in lane order and
+  the top places each egress FIFO by its lane (runs/egress_by_lane.rst);
+  the redirect's hold repair uses the kit's delay cells; its global-route
+  repair bounds fanout at 32 loads; the redirect and the top end with a
+  scripted slew ECO on the routed database (flow/scripts/slew_eco.tcl),
+  which sized seven drivers of the redirect and one of the top.
+- The top's setup at SS rose from +10.6 to +51.9 ps, and its routed ECO no
+  longer sizes any driver (release 1.0's sized four egress clock-gate
+  enable drivers); it still adds 8 hold buffers on scan inputs of
+  `u_ingress1`.
+
+| Sign-off run | Release 1.1 (b217db3) | Release 1.0 (8d2939b) |
 |---|---|---|
-| `hre_slice` | **SIGNOFF PASS**, 28 checks | setup +95.6 ps, hold +6.6 ps, 16.65 mW |
-| `hre_slice_eco` | **SIGNOFF PASS**, 29 checks | setup +42.3 ps, hold +6.7 ps, 92 cells added |
-| `hre_redirect` | **SIGNOFF PASS**, 27 checks | setup +113.6 ps, hold +12.5 ps, 4.09 mW, IR 0.16% |
-| `hre_top` | **SIGNOFF PASS**, 29 checks | setup +51.9 ps (SS), hold +10.5 ps (FF), 73.71 mW, VDD drop 1.85%; 104,305 cells at all levels |
-| `hre_top_eco` | not signed off | built to GDS; its sign-off was still in DRC when the build stopped |
+| `hre_slice` | **SIGNOFF PASS**, 28 checks; +95.6 / +6.6 ps, 16.65 mW | the same figures |
+| `hre_slice_eco` | **SIGNOFF PASS**, 29 checks; +42.3 / +6.7 ps, 92 cells added | the same figures |
+| `hre_redirect` | **SIGNOFF PASS**, 27 checks; +113.6 / +12.5 ps, 4.09 mW, IR 0.16% | PASS; +107.7 / +5.8 ps, 3.97 mW |
+| `hre_top` | **SIGNOFF PASS**, 29 checks; +51.9 / +10.5 ps, 73.71 mW, VDD drop 1.85% | PASS; +10.6 / +14.9 ps, 73.19 mW, 1.85% |
+| `hre_top_eco` | **SIGNOFF PASS**, 30 checks; +51.9 / +10.5 ps, 73.75 mW, VDD drop 1.85% | PASS; +10.6 / +14.9 ps, 73.22 mW, 1.85% |
 
-These runs were made by make's verdict targets as the build went, not by
-one `make signoff`. What remains for release 1.1: the ECO top's sign-off,
-then every level of both revisions signed off again in one `make signoff`
-on a clean checkout (make's exit status written to a file), then `make
-release`, `make handoff` and the tables below from that run. Both the
-redirect and the top now end with a scripted slew ECO on the routed
-database (flow/scripts/slew_eco.tcl), since their routed wiring read slews
-above what the repairs before routing saw. The top's hold ECO still adds
-8 hold buffers but, unlike release 1.0's, sized no driver. Make keeps
-each source's time tied to its content (scripts/source_times.py), so a
-fresh checkout beside this build's folder builds only what is missing.
-
-Work towards release 1.1 (runs/egress_by_lane.rst):
-
-- The locked limits now hold each level's outline at RTL freeze as a
-  goal on `die_area_um2`; the project's own outline goals are dropped.
-- Egress by lane. The redirect's `egr<k>` pins leave its south edge in
-  lane order, each lane as near to the east part of slice *k*'s span as
-  the edge allows (flow/hre_redirect/pins.tcl, from `mesh_spans` in
-  flow/hre_top/outline.tcl); the top puts the `mesh_out<k>` ports in that
-  part and moves each egress FIFO there as one block, as global placement
-  arranged it, and the P and PR registers of all four slices into the
-  west part (flow/hre_top/pins.tcl, place.tcl). Hold repair at the top
-  leaves 60 ps of setup on the paths it buffers, and setup repair at
-  global routing works below 40 ps. On trial tops built from early views
-  the worst ready path at SS went from -1.9 to +43.7 ps after the tree
-  and reads +47.0 ps routed; the routed trial top has +46.9 ps of setup at
-  SS (release 1.0: -2.8 ps routed, before its ECO), with the ready ports'
-  wires 9 um long instead of up to 119 um. That top is not signed off.
-- The redirect's hold repair keeps the 16 ps margin of the other levels.
-  Its lane entry registers take the lane ports straight from their port
-  buffers at a minimum input delay of 0 (median hold slack -16.8 ps
-  before repair), and its scan paths have a median of 7.5 ps, so 4,596
-  endpoints need delay; with BUFx2 alone that took 6,194 buffers and a
-  40% cap. Hold repair may now use the kit's delay cells where a level
-  names them (`repair_hold`, flow/scripts/open_corners.tcl); the redirect
-  does, and needs 3,457 HB4xp67 under the default 30% cap (2,856.9 against
-  2,955.6 um2 after the tree). The slice and the top keep BUFx2.
-- The redirect's detailed routing: in the build of a0f4b3d it still had
-  525 violations after twelve passes and two and a half hours (eight
-  threads), and was stopped; all 793 left after nine passes lay in the
-  columns of the retire hub, on its nets. Padding the hub's cells,
-  routability-driven placement with a lower target, less global-routing
-  capacity over the hub and a mask module per source slice were tried
-  and dropped (runs/egress_by_lane.rst). The hub now decodes each event's
-  index once (RTL change of 65e1e36 with its reason and checks in
-  runs/rtl_changes.rst; `make hub-equiv` proves it equal to the rule as
-  written before): 2,071 cells against 2,275, setup at global routing
-  +111.1 against +63.0 ps. With the delay cells and the hub's decode the
-  redirect's detailed routing reached 0 violations after 13 passes, in
-  2 hours 48 minutes at six threads beside other runs (1,429 after the
-  fourth pass, against 3,517 in the build of a0f4b3d). It is still
-  slower than in release 1.0's first partition build (76 minutes), since
-  the egress lanes in lane order spread the egress ports' logic along the
-  block; make signoff now gives the redirect ten threads
-  (`FLOW_THREADS_hre_redirect`). The ECO slice's time goes into the
-  router's first passes over the whole slice, not into its count of
-  violations, and its stage is unchanged.
-- A trial top on the rebuilt redirect's early views (after its tree)
-  and the slice's final views routed clean with +89.6 ps of setup at SS
-  and +11.8 ps of hold at FF (its own stage report), its ready paths at
-  +91.0 to +100.6 ps and each ready port's wire 1.3 to 4.5 um long.
-- In the build of a0f4b3d the slice and the ECO slice sign off with
-  release 1.0's figures to the last digit (SIGNOFF PASS, +95.6 / +6.6 ps
-  and +42.3 / +6.7 ps, 92 cells).
-
-Release 1.0 is rebuilt from a clean checkout of commit 8d2939b with
-`make signoff` and `make release`. The locked limits changed after it (the
-outline goals and the locked bench above), so its sign-off now compares
-against a lock that its checkout does not hold.
-
-**Release 1.0 is commit 8d2939b, signed off in both revisions.** One
-uninterrupted `make signoff` on a fresh clone of 8d2939b with `build/`
-empty (runs/clean_build_8d2939b.rst, runs/make_signoff_8d2939b/; 5 hours
-28 minutes on 15 cores) built every level of both revisions from RTL to
-GDS, gave SIGNOFF PASS on all five sign-off configurations, passed the
-project's own checks of both revisions (flat timing at SS and FF, flat
-clock insertion and skew at every corner, scan shift through every chain,
-four-state reset, SLVT share, utilization) and built both revisions'
-hand-off views (72 files); make printed no error. `signoff run --release`
-then passed on all five configurations in that build. Later commits
-change records and documents only.
-
-The build of c8c14be (runs/clean_build_c8c14be.rst) had met flat hold at
-FF but missed the top's setup at SS by 4.5 ps at sign-off, on
-`mesh_out3_ready` into a clock-gate enable of `u_egress3`'s FIFO. The flow
-of 8d2939b ends the top with a scripted ECO on its routed database, judged
-by flat timing over every level (flow/scripts/flat_hold.tcl; route.tcl,
-`ROUTE_STEP=hold_eco` and `hold_eco_detail`): the x1 drivers of the top's
-endpoints under 20 ps of flat setup at SS go to x2 (four AO21 drivers of
-egress clock-gate enables), and the top's endpoints under 10 ps of flat
-hold at FF get delay buffers (three), then incremental global and detailed
-routing (0 violations). The top's setup at SS went from -4.5 to +10.6 ps at
-sign-off, flat from -3.59 to +14.4 ps. The cause of the thin ready paths
-stays (the redirect's egress pins of all four lanes lie between x = 176 and
-250 um, so the egresses sit there, up to 113 um from the ready ports of
-slices 0 and 3); the ECO covers it with sizing, and the redirect's egress
-pins in lane order would remove it.
+Setup is sign-off's at SS and hold at FF.
 
 **RTL freeze is declared again** on the RTL of commit 253c610: the mesh
 message classes of 2af49e3 (review case S3) with one fix from sign-off.
-The function checks pass on it: all eleven bench runs, the two-quad bench
-(which hangs on the RTL before the change), the message models (`make
-model`), coverage and mutants at the top. From now on an RTL change needs a
-reason from a report, a review or a failing test. One change has been
-made since, for release 1.1: the retire hub's index decode (65e1e36), for
-the router's reports of the redirect (runs/rtl_changes.rst), with the same
-function, proven by `make hub-equiv`, and the same bench, coverage and
-mutant results. The ECO revision's RTL is
-the patch eco/rtl.patch on that RTL. The redirect does not change in the
-ECO revision, and its base sign-off stands for both.
+From then on an RTL change needs a reason from a report, a review or a
+failing test. Two changes have been made since, both in release 1.1: the
+retire hub's index decode (65e1e36), for the router's reports of the
+redirect, with the same function, proven by `make hub-equiv`; and the
+configuration crossing's reset (d1be993), for the failing bench run above.
+Both are in runs/rtl_changes.rst with their checks. The ECO revision's RTL
+is the patch eco/rtl.patch on the base RTL. The redirect does not change
+in the ECO revision, and its base sign-off stands for both.
 
-Figures below are from the `make signoff` of the clean checkout of 8d2939b
-(runs `*-make-signoff-5` in runs/runs.csv, runs/make_signoff_8d2939b/)
-unless the row names another run.
+Figures below are from the `make signoff` of b217db3 (its record in
+runs/signoff.csv, runs `*-make-signoff-b217db3` in runs/runs.csv, logs in
+runs/make_signoff_b217db3/) unless the row names another run.
 
 | Target | Limit | Base revision | ECO revision | Run |
 |---|---|---|---|---|
 | Throughput, outside a transition | 8.0 requests per cycle | 8.000 | 8.000 (bit clear) | bench `test=workload` in the top's sign-off |
 | Latency without contention | at most 8 cycles | 7 (6 from tag, 7 from `mesh_in`, 4 from `mesh_redirect`) | 7 | as above |
 | Redirected class alone | no limit | 4.000 requests per cycle (one per port), latency 4 | 4.000, latency 4 | as above |
-| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (5.491 to 5.790, slower dones, a quarter of the requests aimed at walks), 107,055 to 112,731 skipping requests leave during walks (at least 200 required) | `make sim-quads`, `make sim-quads-one-class` (commit 2a3f1c3), `make eco-sim-quads` (its bench of the commit that aims requests at walks), runs/two_quad.rst |
+| Two quads redirecting to each other | no deadlock | passes at 6.120 requests per cycle (seed 1); the one-class mesh hangs | bit clear: 6.120; bit set: passes on seeds 1 to 3 (5.491 to 5.790, slower dones, a quarter of the requests aimed at walks), 107,055 to 112,731 skipping requests leave during walks (at least 200 required) | `make sim-quads`, `make sim-quads-one-class` (commit 2a3f1c3), `make eco-sim-quads` (its bench of the commit that aims requests at walks), runs/two_quad.rst; `make ci-quads` in every CI run |
 | Throughput during a transition | no limit | 5.838 requests per cycle | 5.838 (bit clear) | bench `test=workload` |
-| ECO bench runs | pass | | 21 runs pass, the skip runs among them | `make eco-sim`; 12 of them in the ECO sign-off |
-| Line and branch coverage | 90% | 767 of 767 lines, 342 of 342 branches | 776 of 776 lines, 349 of 349 branches | coverage in the top's sign-off |
-| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw); 29 of 30, 20 of 20 (`--seed 2`, commit 253c610) | 28 of 30, 18 of 20 | mutants in the top's sign-off; doc/verification.rst |
+| Bench runs | pass | 12 runs pass, `crossing_reset` among them | 22 runs pass, the skip runs among them | the top's sign-off; `make eco-sim` (commit 20997f6, runs/rtl_changes.rst), 12 of its runs in the ECO sign-off |
+| Line and branch coverage | 90% | 774 of 774 lines, 342 of 342 branches | 783 of 783 lines, 349 of 349 branches | coverage in the top's sign-off |
+| Mutants caught (top) | 85% all, 70% control | 28 of 30, 18 of 20 (default draw) | 28 of 30, 18 of 20 | mutants in the top's sign-off; doc/verification.rst |
 | Message models | pass, with each rule-off variant failing | pass; 13 variants give their counterexamples | | `make model`, doc/models.rst |
 | Slice sign-off | PASS | **SIGNOFF PASS**, 28 checks; setup +95.6 ps, hold +6.6 ps, 16.65 mW | **SIGNOFF PASS**, 29 checks; setup +42.3 ps, hold +6.7 ps, 16.66 mW | `make signoff` |
-| Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +107.7 ps, hold +5.8 ps, 3.97 mW | the base's | `make signoff` |
-| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +10.6 ps, hold +14.9 ps, 73.19 mW, VDD drop 1.85% (share 2.4%) | **SIGNOFF PASS**, 30 checks; setup +10.6 ps, hold +14.9 ps, 73.22 mW, VDD drop 1.85% | `make signoff` |
+| Redirect sign-off | PASS | **SIGNOFF PASS**, 27 checks; setup +113.6 ps, hold +12.5 ps, 4.09 mW | the base's | `make signoff` |
+| Top sign-off | PASS | **SIGNOFF PASS**, 29 checks; setup +51.9 ps, hold +10.5 ps, 73.71 mW, VDD drop 1.85% | **SIGNOFF PASS**, 30 checks; setup +51.9 ps, hold +10.5 ps, 73.75 mW, VDD drop 1.85% | `make signoff` |
 | Release bars | PASS on every configuration | slice 29, redirect 28, top 30 checks: **SIGNOFF PASS** | slice 30, top 31 checks: **SIGNOFF PASS** | `make release` in that build |
 | Grant loop at 850 MHz, routed slice at SS | met, with 60 ps kept in the base | at least +95.6 ps (the slice's setup bounds the loop from below) | at least +42.3 ps | `make signoff` |
 | ECO cells added or moved | at most 400 | | slice 92 added, none moved; top none | goals in the ECO sign-offs |
-| Flat timing over the three levels | met at SS and FF | setup +14.4 ps (SS), hold +5.8 ps (FF) | setup +11.2 ps (SS), hold +5.8 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
-| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 563.9 ps at SS, skew 63.2 ps at most (SS) | 563.9 ps at SS, skew 63.2 ps at most (SS) | as above |
+| Flat timing over the three levels | met at SS and FF | setup +49.1 ps (SS), hold +6.6 ps (FF) | setup +46.5 ps (SS), hold +6.7 ps (FF) | `make checks`, `make eco-checks` in `make signoff` |
+| Flat clock insertion and skew | insertion at most 595 ps, skew at most 100 ps | 591.7 ps at SS, skew 62.8 ps at most (SS) | 591.7 ps at SS, skew 62.8 ps at most (SS) | as above |
 | Scan shift, four-state reset | every chain flushes; control outputs known | 31 chains; 78 control outputs | slice 4 and top 23 chains; 52 control outputs | as above |
-| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 63.4%, top 66.6% | 0%; slice 59.3% (grant region 65.0%), top 66.6% | as above |
-| Cells, all levels (plan about 108,000) | | 104,370 | 104,954 | `all_levels_cells` of the top's sign-off |
+| SLVT share, utilization | SLVT at most 35% | 0%; slice 59.2% (grant region 64.7%), redirect 64.8%, top 66.8% | 0%; slice 59.3% (grant region 65.0%), top 66.8% | as above |
+| Cells, all levels (plan about 108,000) | | 104,305 | 104,889 | `all_levels_cells` of the top's sign-off |
 
 Outlines at RTL freeze, derived from the starting utilizations:
 
 | Level | Outline | Starting utilization | Utilization, routed |
 |---|---|---|---|
 | `hre_slice` | 97.04 x 91.53 um (8,881.9 um2) | 53% | 59.2% |
-| `hre_redirect` | 165.29 x 29.70 um (4,909.2 um2) | 50% | 63.4% |
-| `hre_top` | 434.59 x 152.01 um (66,062.3 um2; 2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um) | the partitions' outlines | 66.6% |
+| `hre_redirect` | 164.86 x 29.70 um (4,896.4 um2) | 50% | 64.8% |
+| `hre_top` | 434.59 x 152.01 um (66,062.3 um2; 2.86:1, channel 11.34 um, 5.4 um between slices, south strip 14.04 um) | the partitions' outlines | 66.8% |
 
-Each is a goal on `die_area_um2` in its level's sign-off configuration
-(added after the `make signoff` run of cbc6273); the release runs pass them.
+Each is a goal on `die_area_um2` in its level's sign-off configuration;
+the release runs pass them. The redirect's outline follows its scan
+netlist's cell area, so the hub's decode made it 0.43 um narrower than in
+release 1.0, inside the locked goal of at most 4,909.5 um2.
+
+ECO scripts and patches: every one in the tree changes this layout, so
+all stay in the build. The ECO revision's patch and stage (eco/) add 92
+cells to each slice; the redirect's slew ECO sized seven drivers and the
+top's one; the top's routed ECO (flow/scripts/flat_hold.tcl) added 8 hold
+buffers. That ECO's other rule, which sizes the x1 drivers of top
+endpoints under 20 ps of flat setup at SS, found none in this layout and
+changed nothing; it runs in every build as a rule, not as a patch. No
+metal-only change is in the tree.
 
 Open items that are known:
 
-- Release 1.0's top meets setup at SS by +10.6 ps only after its routed
-  ECO sized four drivers of egress clock-gate enables (-4.5 ps before it,
-  build of c8c14be), since the redirect's egress pins of all four lanes
-  lay between x = 176 and 250 um. The egress lanes in lane order and the
-  FIFOs at their ports (release 1.1's scripts) remove that cause on the
-  trial tops and in the first build of release 1.1's top by make
-  (runs/rebuild_crossing.rst): routed with +65.0 ps of setup at SS (the
-  top alone), its routed ECO found no top endpoint under 20 ps of flat
-  setup and sized nothing; it still adds 8 hold buffers, on scan inputs
-  of `u_ingress1`. That top is not signed off yet.
-- Flat hold at FF is +5.8 ps, on the redirect's own scan path; a
-  partition's timing view carries each output's latest path only, so the
-  top's hold reads better alone (+14.9 ps) than flat. The top's hold ECO
-  covers its own endpoints from the flat analysis
+- The flat clock insertion at SS is 591.7 ps, 3.3 ps inside the limit of
+  595 ps (release 1.0: 563.9 ps). The latest register is the redirect's
+  egress port register `g_egress[0].u_port/out_payload[36]`: the egress
+  lanes in lane order spread the redirect's egress registers along the
+  block, and the fanout bound added buffers inside it
+  (runs/rebuild_crossing.rst).
+- Flat hold at FF is +6.6 ps; a partition's timing view carries each
+  output's latest path only, so the top's hold reads better alone than
+  flat. The top's hold ECO covers its own endpoints from the flat analysis
   (runs/clean_build_c8c14be.rst).
-- The top now repeats between builds: its clock-tree, global-routing and
-  routed figures were the same in the clean builds of c8c14be and 8d2939b,
-  and its ECO made the same changes in both, since its ordered placement
-  sorts by name.
-- In release 1.0 the redirect's hold repair keeps 10 ps of margin where
-  the slice keeps 16 ps, since 16 ps reached its buffer cap; release 1.1's
-  scripts keep 16 ps with the kit's delay cells under the default cap
-  (above). The top's hold buffers on the mesh input ports come from the
-  ports' zero minimum input delay under full derate
-  (runs/top_findings.rst).
 - The redirect's routed wiring reads slews well above the estimates that
-  its repairs work from: in the build of 65e1e36 one net reached 375.7 ps
-  at sign-off (limit 320 ps) where placement read 152 ps, and in the build
-  of runs/rebuild_crossing.rst seven nets of BUFx2 drivers reached up to
-  403.3 ps after routing. The fanout bound of 32 loads at global routing
-  (fe41b40) removed the first net but made three of the seven; the slew
-  ECO on the routed database (b24547c) sizes the drivers and the redirect
-  signs off, but its detailed routing takes 1 hour 9 minutes for seven
-  cells. The bound also slowed the scan enable's tree (flow's setup at
-  global routing +0.8 ps, on scan paths that sign-off times only at the
-  shift mode's 10 ns).
-- The redirect's outline follows its scan netlist's cell area, so the
-  hub change made it 0.43 um narrower (4,896.4 um2, inside the locked
-  goal of at most 4,909.5 um2), and the top's outline follows from it.
+  its repairs work from: seven nets of BUFx2 drivers reached up to 403.3
+  ps after routing (limit 320 ps). The fanout bound of 32 loads at global
+  routing (fe41b40) removed a failing net of an earlier build but made
+  three of the seven. The slew ECO on the routed database sizes the
+  drivers, but its detailed routing covers the whole block and took 1 hour
+  9 minutes for seven cells. The bound also slowed the scan enable's tree
+  (the flow's setup at global routing +0.8 ps, on scan paths that sign-off
+  times only at the shift mode's 10 ns).
+- The redirect's detailed routing takes 2 hours 3 minutes at ten threads
+  (release 1.0's: 76 minutes), since the egress lanes in lane order spread
+  the egress ports' logic along the block (runs/egress_by_lane.rst).
+- The ECO revision's sign-off takes twelve bench runs, signoff's maximum,
+  and `crossing_reset` is not among them; `make eco-sim` runs it with the
+  other 21.
 - The ECO stage's detailed routing stopped on pins without an access point
   (DRT-1231) on nets that it did not touch. It now routes those nets anew
   from its first attempt (eco/access_pins.txt), which finished in one
-  attempt in both clean builds, and a new such pin still costs an attempt.
+  attempt in every clean build; a new such pin still costs an attempt.
+  Whether the slice of this build, which repeats release 1.0's, still
+  needs the list was not tried.
 - The ECO top's frozen check starts from the base top's DEF, since
   sign-off takes no start equal to the final database, and its figure
   `nets_rerouted` reads 2. They are the power nets VDD and VSS, whose
@@ -253,9 +178,11 @@ Open items that are known:
   of runs/release_candidate.rst).
 - The top's LVS does not look inside the slices, so only the merged GDS's
   instance count shows that the ECO top holds the ECO slices.
-- The two-quad bench does not check the order between the two ports of a
-  slice (runs/two_quad.rst), and the reference model checks timing exactly
-  only where the specification fixes it.
+- The top's mutant survivors and the two-quad bench's limits: the two-quad
+  bench does not check the order between the two ports of a slice
+  (runs/two_quad.rst), and the reference model checks timing exactly only
+  where the specification fixes it. The four top survivors are explained
+  in the verification plan's section Mutants.
 
 signoff/pending lists what sign-off and the project's checks leave open.
 
@@ -298,7 +225,11 @@ scripts the redirect takes longer: in the build of runs/rebuild_crossing.rst
 its detailed routing took 2 hours 3 minutes at ten threads and its slew
 ECO 1 hour 9 minutes more, so that it was finished 3 hours 37 minutes
 after synthesis started. How long `make signoff` of the current commit
-takes from an empty `build/` is not yet measured. A kept `build/` is
+takes from an empty `build/` is not measured as one run: the stages of
+runs/rebuild_crossing.rst ran from 16:16 to 21:19 as make targets, and
+the one `make signoff` of b217db3 beside that build folder, which rebuilt
+no stage, took 1 hour 33 minutes for the five sign-offs, the checks and
+the hand-off views. A kept `build/` is
 reused stage by stage: make compares each source's content with what the
 folder saw last (scripts/source_times.py) and keeps the stages whose
 inputs did not change. `make release` then runs `signoff run
