@@ -295,9 +295,22 @@ buffers. That ECO's sizing rule (x1 drivers of top endpoints under 20 ps
 of flat setup at SS) found no endpoint and changed nothing here; it runs
 in every build as a rule. The tree holds no metal-only change.
 
-Not done in this build
-----------------------
+ECO access pins
+---------------
 
-- The ECO slice's stage keeps eco/access_pins.txt from the base of record
-  of release 1.0; whether this base still needs it was not tried. The
-  slice's figures are those of release 1.0 to the last digit.
+The ECO slice's stage starts its detailed routing by routing anew the nets
+of the pins in eco/access_pins.txt, on which routing had stopped (DRT-1231,
+no access point) on release 1.0's base of record. Whether this build
+still needs the list was tried: the ECO's detailed routing of this build
+was run again in a scratch folder from its
+``eco_global.odb``, with the list empty (eco/eco_route.tcl, eight threads,
+01:31 to 01:48 UTC on 2026-12-29). It stopped after its second pass (1,817 and 1,037
+violations) on two of the three listed pins:
+
+::
+
+    [ERROR DRT-1231] Pin u_grant/u_track_replay/_0829_/B does not have access point
+    [ERROR DRT-1231] Pin u_tracker/g_entry\[23\].entry_set\[9\]$_DFF_P_/SE does not have access point
+
+So this layout still needs the list, and it stays in the build. In the
+build itself, with the list, the first attempt routed to 0 violations.

@@ -129,7 +129,8 @@ ECO scripts and patches: every one in the tree changes this layout, so
 all stay in the build. The ECO revision's patch and stage (eco/) add 92
 cells to each slice; the redirect's slew ECO sized seven drivers and the
 top's one; the top's routed ECO (flow/scripts/flat_hold.tcl) added 8 hold
-buffers. That ECO's other rule, which sizes the x1 drivers of top
+buffers; the ECO stage's list of pins without an access point
+(eco/access_pins.txt) is still needed, as a trial without it showed. That ECO's other rule, which sizes the x1 drivers of top
 endpoints under 20 ps of flat setup at SS, found none in this layout and
 changed nothing; it runs in every build as a rule, not as a patch. No
 metal-only change is in the tree.
@@ -161,12 +162,13 @@ Open items that are known:
 - The ECO revision's sign-off takes twelve bench runs, signoff's maximum,
   and `crossing_reset` is not among them; `make eco-sim` runs it with the
   other 21.
-- The ECO stage's detailed routing stopped on pins without an access point
-  (DRT-1231) on nets that it did not touch. It now routes those nets anew
-  from its first attempt (eco/access_pins.txt), which finished in one
-  attempt in every clean build; a new such pin still costs an attempt.
-  Whether the slice of this build, which repeats release 1.0's, still
-  needs the list was not tried.
+- The ECO stage's detailed routing stops on pins without an access point
+  (DRT-1231) on nets that it did not touch. It routes the nets of the pins
+  in eco/access_pins.txt anew from its first attempt, which then finished
+  in one attempt in every clean build; a new such pin still costs an
+  attempt. This layout still needs the list: with it emptied, the ECO's
+  detailed routing of this build stopped on two of its three pins
+  (runs/rebuild_crossing.rst, section ECO access pins).
 - The ECO top's frozen check starts from the base top's DEF, since
   sign-off takes no start equal to the final database, and its figure
   `nets_rerouted` reads 2. They are the power nets VDD and VSS, whose
